@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it (ordinary operation, limits and mode
+changes, and budgets). A second reading of the plan added the cases S1 to S4.
+Each finding below was fixed in the specification. The last column names the
+bench run (``+test=NAME`` of the top-level testbench) or the flow check that
+covers it. A cell marked "planned" names a check that belongs to the first
+full layout pass and has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one adapted window in 64 or fewer, the next adapted beat
+       overwrites the single capture buffer before the window's decisions
+       come out, so LMS pairs decisions with another window's samples.
+     - serious
+     - K is 7 at least, and a smaller write reads back as 7. The next adapted
+       beat then comes 130 cycles or more later, after the run has ended.
+     - ``adapt`` (K = 7 at 64 beats in 65 cycles, bit-exact against the
+       model); ``registers`` (a write of 3 reads back 7)
+   * - R2
+     - LMS symbols 0 to 2 of a window need samples of the previous beat and
+       decisions of the previous window, which are not captured.
+     - moderate
+     - The run covers symbols 3 to 39 only.
+     - ``adapt``
+   * - R3
+     - A two-flop synchronizer on fab_rst_n keeps the fabric in reset for two
+       cycles after release while hreadyout is high, so a transfer in the
+       first cycle after reset is lost.
+     - serious
+     - fab_rst_n is used directly as the fabric's synchronous reset and timed
+       like the AHB inputs. The core keeps its synchronizer, and the
+       specification gives the first accepted beat.
+     - ``fabric_reset`` (read and write in the first cycle after release);
+       ``core_reset`` (beat at the fifth edge accepted, one edge earlier
+       ignored); the locked port budget on fab_rst_n
+   * - R4
+     - Engine clock gates enabled only by busy leave idle engines unreset,
+       so fec_valid is unknown after reset and idle engines keep old warm-up
+       samples.
+     - serious
+     - Each engine's clock gate is enabled by busy, by its strobes and by
+       reset, and dec_valid is qualified by busy.
+     - ``core_reset`` (reset with every engine idle, four-state simulation);
+       four-state check of control outputs after reset (planned)
+   * - R5
+     - Configuration held in the fabric goes stale when either domain is
+       reset alone.
+     - serious
+     - The working copy of every field is in the core, and the fabric holds
+       only read shadows. Core-register accesses during a core reset end
+       with ERROR.
+     - ``core_reset``, ``fabric_reset`` (reads after each reset compared
+       with the model)
+   * - R6
+     - A write in mid-traffic reaches the core a cycle earlier or later with
+       the clocks' phase, so the first window that uses it is unpredictable,
+       and a queued adaptation result can overwrite a coefficient write.
+     - serious
+     - The change applies from the next beat, and APPLIED records that beat's
+       number for the model. A coefficient write cancels the adaptation of
+       the 128 windows before it, and wins on the same beat.
+     - ``registers`` (writes in mid-traffic, bit-exact)
+   * - R7
+     - Accumulators wrap at their ends on a channel whose a is above 15/16.
+     - moderate
+     - Accumulators saturate at the coefficient's range.
+     - ``adapt`` (channel with a above 15/16)
+   * - R8
+     - A one-cycle core reset releases the top before the tiles, so a window
+       read out just before the tile reset reaches the output after release.
+     - moderate
+     - The reset reaches the tiles through the same ranks as the strobes,
+       and the OR tree and output stage stay in reset for that depth.
+     - ``core_reset`` (one-cycle reset in mid-traffic)
+   * - R9
+     - A dropped beat that is not broadcast gives its neighbours wrong
+       warm-up and tail samples, and precoding removal joins unrelated
+       windows.
+     - moderate
+     - Every valid beat is broadcast. A drop marker at the fixed latency
+       restarts precoding removal with P = 0.
+     - ``overrun``
+   * - R10
+     - The ACS loop, survivors and candidate stage in SLVT are over 40% of a
+       tile's cells against the 25% cap, and in RVT the loop misses 1.25 ns.
+     - serious
+     - Loop and candidate stage in LVT, SLVT barred in synthesis and allowed
+       only in a capped pass on the worst remaining paths.
+     - SLVT share in the floorplan check (CI); placed timing at SS (runs/)
+   * - R11
+     - The latency table left out the ACS registers' cycle.
+     - moderate
+     - Latency is 75 cycles exactly, one under the limit of 76.
+     - ``workload`` (latency figures, locked goals), every run checks the
+       output cycle of each window
+   * - R12
+     - One free M6 band of a third of the tile height leaves 38 um crossed by
+       M5 straps alone, about 3.6% of static drop.
+     - moderate
+     - The free tracks are split into several bands between M6 supply
+       straps, and the M5 pitch is set by the tile's own IR analysis.
+     - M6 band check in the floorplan check (CI); tile IR (planned)
+   * - R13
+     - A 71 um tile with a 10 um channel puts every odd column's M5 pins half
+       a track off the top's grid.
+     - moderate
+     - The column pitch is a multiple of 1.728 um.
+     - column pitch check in the floorplan check (CI)
+   * - R14
+     - A trunk balanced to each tile's clock pin clocks the tile edge
+       registers about 100 ps after the spine ranks, and hold fails at FF on
+       every tile input.
+     - moderate
+     - The top's tree balances the spine registers against the tile's
+       internal insertion delay from its timing view.
+     - flat timing across the hierarchy, hold at FF (planned)
+   * - S1
+     - One early beat drops 64 windows if the engine count advances on a
+       drop, or lets the next beat's tail strobe overwrite window 63's tail if
+       it holds.
+     - serious
+     - The pointer advances only when a window starts. A dropped beat still
+       gives warm-up to the waiting engine and tail to window n-1, and the
+       beat after a dropped beat gives no tail strobe.
+     - ``overrun`` (one early beat after 64, then a sustained overrun)
+   * - S2
+     - A read just after a reset of one domain returns a default or a stale
+       shadow with OKAY.
+     - serious
+     - After either reset and after each write, the shadows are invalid and
+       core-register reads wait until a complete new copy has crossed.
+     - ``fabric_reset`` (read of COEF in the first cycle after release),
+       ``core_reset`` (reads return defaults, not stale values)
+   * - S3
+     - A register write during an LMS run makes the coefficients depend on
+       input gaps.
+     - serious
+     - The run uses working copies taken at the adapted beat with the steps
+       latched there. A coefficient write applied at beats n+1 to n+128
+       cancels window n's whole adaptation.
+     - ``registers`` (STEP and COEF writes during a run), ``adapt``
+   * - S4
+     - A core reset that falls at any point of the cycle reaches some
+       synchronously reset flops before an edge and others after it, so a
+       decision beat leaves half cleared.
+     - serious
+     - Two ordinary flops follow the asynchronously cleared pair, and every
+       synchronous reset comes from the last one.
+     - ``core_reset`` (a fall in mid-cycle while a window leaves, output whole
+       or absent); the reset scheme of the crossings check (planned)

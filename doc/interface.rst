@@ -1,0 +1,170 @@
+Saintes-MLSD interface
+======================
+
+This is what is seen at the ports and registers of ``mlsd`` and of its tile
+``mlsd_tile``. The algorithm, the window rules and the latency are in the
+specification (doc/plan.rst). Times are in cycles of the named clock, and a
+signal is sampled at the rising edge.
+
+Top ports
+---------
+
+=============  ====  =====  ======  ===========================================
+port           dir   width  domain  function
+=============  ====  =====  ======  ===========================================
+core_clk       in    1      core    core clock, 1.25 ns
+core_rst_n     in    1      core    asynchronous core reset, low active
+fab_clk        in    1      fabric  AHB clock HCLK, 2.5 ns
+fab_rst_n      in    1      fabric  HRESETn, synchronous to fab_clk
+eq_data        in    280    core    sample i in bits 7i+6 to 7i, two's complement
+eq_valid       in    1      core    eq_data holds a beat
+fec_data       out   80     core    symbol i (b1 b0) in bits 2i+1 to 2i
+fec_valid      out   1      core    fec_data holds a window's 40 decisions
+hsel           in    1      fabric  AHB-Lite slave select
+haddr          in    12     fabric  byte address
+htrans         in    2      fabric  transfer type
+hwrite         in    1      fabric  write
+hsize          in    3      fabric  transfer size
+hburst         in    3      fabric  burst type, not used
+hprot          in    4      fabric  protection, not used
+hwdata         in    32     fabric  write data
+hready         in    1      fabric  previous transfer ends
+hreadyout      out   1      fabric  this slave's transfer ends
+hresp          out   1      fabric  0 OKAY, 1 ERROR
+hrdata         out   32     fabric  read data
+scan_en        in    1      test    scan shift enable
+test_mode      in    1      test    scan test mode
+scan_in        in    35     test    chain inputs
+scan_out       out   35     test    chain outputs
+=============  ====  =====  ======  ===========================================
+
+``fec_data`` is zero whenever ``fec_valid`` is low, so every output bit is
+defined in every cycle. ``hrdata`` is zero except in the last cycle of an
+OKAY read. In functional mode scan_en and test_mode are 0, and scan_out is
+not defined.
+
+Sample and decision streams
+---------------------------
+
+Every cycle with ``eq_valid`` high at the input register is a beat, and there
+is no back pressure. The detector never stalls the equalizer: a beat that
+finds its engine busy is dropped and counted (start and drop rule in the
+specification). Window n appears at ``fec_data`` with ``fec_valid`` high
+exactly 75 cycles after the input register held beat n; a dropped beat leaves
+``fec_valid`` low in that cycle. Symbol i of the output is the decision for
+sample i of the beat.
+
+Registers
+---------
+
+The slave decodes haddr[11:2]; haddr[1:0] must be 0. Every register is
+32 bits wide, and fields not listed read 0 and ignore writes.
+
+=======  ========  ====  ==========  ===================================================
+offset   name      kind  reset       fields
+=======  ========  ====  ==========  ===================================================
+0x000    ID        RO    0x4D4C5344  constant, held in the fabric domain
+0x004    CTRL      RW    0x00000070  [0] adapt_en; [7:4] adapt_shift K
+0x008    COEF      RW    0x00000000  [3:0] A; [13:8] p1; [21:16] p2
+0x00C    STEP      RW    0x00100010  [7:0] step_a; [23:16] step_p
+0x010    APPLIED   RO    0x00000000  beat number from which the last write applies
+0x014    BEATS     RO    0x00000000  beat count since the core reset, wrapping
+0x018    DROPS     RO    0x00000000  dropped beats, saturating at 2^32 - 1
+0x01C    LATE      RO    0x00000000  late tails, saturating at 2^32 - 1
+=======  ========  ====  ==========  ===================================================
+
+CTRL.adapt_shift takes 7 to 15. A write of 0 to 6 stores 7, and reads give
+7. A write to COEF loads the adaptation accumulators (ACC_A = A * 4096,
+ACC_P1 = p1 * 1024, ACC_P2 = p2 * 1024). A read of COEF returns the
+coefficients in effect, that is the top bits of the accumulators, which
+adaptation changes. All registers except ID are core registers.
+
+Reads of core registers come from shadows in the fabric domain, which the
+core refreshes continuously over the handshake. BEATS, DROPS, LATE and COEF
+are therefore a recent copy, at most 32 core cycles old. A read of CTRL,
+STEP or APPLIED after a write has completed returns the written value.
+
+Transfers
+---------
+
+A transfer starts when hsel, hready and htrans[1] are high at a rising edge of
+fab_clk. Only word transfers (hsize = 2) at word addresses are supported; any
+other size or an address with haddr[1:0] not 0 ends with ERROR. hburst and
+hprot are not used, and bursts are taken as a sequence of single transfers.
+
+An ERROR response has two cycles, as AHB-Lite requires: hresp high with
+hreadyout low, then hresp high with hreadyout high.
+
+=====================================  ===================================================
+transfer                               response
+=====================================  ===================================================
+read of ID, or any unmapped address    OKAY with no wait state (unmapped reads give 0)
+write of ID, RO registers or unmapped  OKAY with no wait state, no effect
+read of a core register                OKAY once the shadows are valid; wait states before
+write of CTRL, COEF or STEP            wait states until the core acknowledges, then OKAY
+any core-register access in core reset ERROR, also for writes to APPLIED, BEATS, DROPS, LATE
+wrong size or alignment                ERROR
+=====================================  ===================================================
+
+The rows are taken in the order of this table from the bottom up, so a wrong
+size always gives ERROR and a core reset takes precedence over the rules for
+read-only registers. The fabric learns of a core reset through a synchronizer.
+It answers ERROR from at most three fab_clk cycles after the core's internal
+reset is asserted until about three core cycles plus the synchronizer delay
+after it is released, so that even the shortest core reset is seen. A
+core-register access that starts in the first two fab_clk cycles after the
+core enters reset can still complete with OKAY and a value from before the
+reset.
+
+Where requests meet
+-------------------
+
+===================================================  =========================================================
+case                                                 outcome
+===================================================  =========================================================
+AHB write and an adaptation update on the same beat  the write wins; the adaptation of every window from
+                                                     APPLIED - 128 to APPLIED - 1 is cancelled
+coefficient write during an adaptation run           the run's result is discarded (cancel rule above)
+CTRL or STEP write during an adaptation run          the run keeps the step and K latched at its beat
+write while an earlier write is in the handshake     cannot happen: the earlier one holds hreadyout low
+read after a write                                   waits until a copy taken after the apply has arrived
+core-register access while the core is in reset      ERROR, no effect
+core-register access waiting when the core enters    ERROR; the write may have been applied, but the reset
+reset                                                returns every field to its reset value
+write waiting when the fabric enters reset           applied whole or not at all; APPLIED tells which
+read in the first cycle after fab_rst_n rises        accepted; waits until the shadows are refilled
+first beat after core_rst_n rises                    sampled at the fifth rising edge with core_rst_n high
+write and a beat in the same core cycle              the write applies from the next beat after the one in the
+                                                     input register; APPLIED gives its number
+===================================================  =========================================================
+
+Tile ports
+----------
+
+=============  ====  =====  ==================================================
+port           dir   width  function
+=============  ====  =====  ==================================================
+core_clk       in    1      core clock
+rst_n          in    1      synchronous reset, low active, registered
+smp_data       in    280    the beat on the sample bus
+smp_warm       in    4      one-hot by engine: capture lanes 28 to 39 as warm-up
+smp_load       in    4      one-hot by engine: capture all lanes, start the window
+smp_tail       in    4      one-hot by engine: capture lanes 0 to 11 as tail
+coef_a         in    4      A, latched at smp_load
+coef_p1        in    6      p1, latched at smp_load
+coef_p2        in    6      p2, latched at smp_load
+dec_data       out   80     precoded decisions P of symbols 0 to 39, 2 bits each
+dec_valid      out   1      a window's readout; dec_data is zero when low
+scan_en        in    1      scan shift enable
+scan_in        in    2      chain inputs
+scan_out       out    2     chain outputs
+=============  ====  =====  ==================================================
+
+Every tile input but core_clk and scan_en is registered at the tile edge, and
+dec_data and dec_valid leave from registers. The strobes of one beat arrive
+together with its samples. An engine that gets smp_load in the tile-edge
+cycle k (cycle 3 after the top's input register) gives its window on dec_data
+in cycle k + 68. A warm or tail strobe writes only that group's slots and sets
+its valid flag; smp_load writes the 40 decided slots and clears the tail flag.
+A group whose flag is clear reads as zero. rst_n clears all flags, the engine
+states and the output registers.

@@ -1,0 +1,567 @@
+Saintes-MLSD specification
+==========================
+
+Saintes-MLSD is the maximum-likelihood sequence detector of one receive lane
+of a 400G PAM4 optical module DSP. It takes 40 equalized 7-bit samples per
+core cycle from the equalizer and gives 40 two-bit Gray decisions per cycle to
+the FEC. It is built in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C) as
+16 copies of one hardened tile of four window engines (``mlsd_tile``), plus a
+top level (``mlsd``) that schedules windows, reorders and decodes the output,
+adapts the channel target and holds the AHB-Lite registers. There are no
+macros. The ports and registers are specified in the interface description
+(doc/interface.rst). The bit-exact reference model (model/) follows this
+document and is the reference of the testbench.
+
+Signal model
+------------
+
+The transmitter Gray-maps each bit pair to a symbol G in 0 to 3 and precodes
+it mod 4:
+
+.. math:: P(j) = (G(j) - P(j-1)) \bmod 4
+
+The channel target is
+
+.. math:: y(j) = L(P(j)) + a \, L(P(j-1))
+
+with the nominal levels L(0) = -24, L(1) = -8, L(2) = 8 and L(3) = 24 sample
+LSBs, that is L(p) = 16p - 24. The coefficient a is an unsigned 4-bit
+fraction A/16 (A from 0 to 15). Samples are 7-bit two's complement, -64 to 63.
+
+Gray mapping
+~~~~~~~~~~~~
+
+====  ==========
+G     bits b1 b0
+====  ==========
+0     00
+1     01
+2     11
+3     10
+====  ==========
+
+The FEC receives the bit pair, so b1 = G[1] and b0 = G[1] xor G[0].
+
+Windows and beats
+-----------------
+
+The sample input register samples ``eq_data`` and ``eq_valid`` at every rising
+edge of ``core_clk``. A cycle in which the input register holds
+``eq_valid = 1`` is a beat. Beats are numbered from 0 after each core reset
+(the beat count, 32 bits, wrapping). The cycle in which the input register
+holds beat n is written c(n).
+
+Each beat n has one window n of 64 trellis steps, run at one step per cycle:
+
+=========  ================================  ===================
+steps      samples                           group
+=========  ================================  ===================
+0 to 11    samples 28 to 39 of beat n-1      warm-up
+12 to 51   samples 0 to 39 of beat n         decided (D = 40)
+52 to 63   samples 0 to 11 of beat n+1       tail
+=========  ================================  ===================
+
+Beat n-1 is the beat before beat n, whether or not its own window ran. For
+beat 0 after a core reset the warm-up samples are zero. The decisions of steps
+12 to 51 are the 40 output symbols of the window, and every other step only
+conditions the trellis. D is fixed at 40, so that a window's decided part is
+exactly one beat and no engine needs a lane rotator.
+
+Windows are run by 64 engines, four to a tile. Engine e is engine e mod 4 of
+tile e div 4. The engine pointer starts at 0 after reset and advances by one
+(mod 64) each time a window starts, never on a dropped beat.
+
+Start and drop rule
+~~~~~~~~~~~~~~~~~~~
+
+Beat n starts its window on the engine that the pointer names unless 64
+windows started in the 64 cycles before it (in cycles c(n)-64 to c(n)-1).
+In that case the engine that the pointer names started its last window less
+than 65 cycles before and is still busy, so beat n is dropped: its window does
+not run, the drop counter increments, and the pointer stays. A dropped beat
+is still broadcast, so it serves as the tail of window n-1 and the warm-up of
+window n+1.
+
+Tail rule
+~~~~~~~~~
+
+Window n uses the first 12 samples of beat n+1 as its tail if
+c(n+1) - c(n) is at most 52 cycles. Otherwise the tail samples are taken as
+zero, and the late-tail counter increments once, at beat n+1 or, where no beat
+follows, not at all. Only a window that ran can have a late tail, so a late
+beat after a dropped beat is not counted. The tail of a window is taken from the very next beat,
+whether that beat starts a window or is dropped. A window whose beat was
+dropped has no tail to take, and the next beat gives no tail strobe (so it
+cannot overwrite the tail of window n-1 on its engine).
+
+Admissible input
+~~~~~~~~~~~~~~~~
+
+An input is admissible when no 65 consecutive cycles hold more than 64 beats
+and no two consecutive beats are more than 52 cycles apart. Admissible input
+is never dropped and never has a late tail, and the detector is then
+bit-exact to the model with no counted event. The nominal rate of 26.5625 GBd
+is 425 beats in every 512 cycles, well inside the bound.
+
+Throughput
+~~~~~~~~~~
+
+An engine holds a window for D + 25 = 65 cycles (64 steps, and the readout in
+the next cycle). Sixty-four engines therefore take 64 windows in 65 cycles,
+64 D / (D + 25) = 39.38 symbols per cycle. The specification's floor is 33.21
+symbols per cycle in the sustained workload.
+
+Detection
+---------
+
+The detector is a four-state Viterbi on the 1 + aD target, with the state
+equal to the last level index P(j-1) and four branches per state, and with
+per-survivor noise prediction. All arithmetic is on integers, with the
+rounding points below.
+
+Targets
+~~~~~~~
+
+The target of a branch from state s to state s' is rounded to a whole LSB,
+half up:
+
+.. math:: t(s, s') = L(s') + \lfloor (A \cdot L(s) + 8) / 16 \rfloor
+
+The error of a branch from u to s at time j is e = y(j) - t(u, s), an
+integer from -111 to 110.
+
+Noise prediction
+~~~~~~~~~~~~~~~~
+
+The taps p1 and p2 are 6-bit two's complement with five fraction bits
+(-32/32 to 31/32). For a branch out of state s at step m, the two past errors
+are taken along the survivor of s, whose last decisions are P(m-1) = s,
+P(m-2) = u and P(m-3) = w:
+
+.. math::
+
+   e_1 = y(m-1) - t(u, s), \qquad e_2 = y(m-2) - t(w, u)
+
+   \hat n = \lfloor (p_1 e_1 + p_2 e_2 + 16) / 32 \rfloor
+
+so the predicted noise rounds half up to a whole LSB. At steps 0 and 1 the
+predictor is off and the predicted noise is zero. At step 2, w = P(-1) is the
+predecessor that step 0 chose for the survivor.
+
+Branch metric
+~~~~~~~~~~~~~
+
+The residual is r = y(m) - t(s, s') - n (from -333 to 333 in the worst case).
+The branch metric is the square of the residual, scaled by 1/4 and saturated
+to six bits:
+
+.. math::
+
+   BM = 63 \text{ if } |r| \ge 16, \text{ else } \lfloor r^2 / 4 \rfloor
+
+Residuals up to one level spacing (15 LSBs) stay unsaturated, and the largest
+unsaturated metric is 56.
+
+Path metrics
+~~~~~~~~~~~~
+
+Path metrics are 8-bit and wrap mod 256. All four start at 0 before step 0.
+At each step, for each next state s', the four candidates
+PM(s) + BM(s, s') mod 256 are compared, and the smallest wins. The compare is
+modulo: x is below y when (x - y) mod 256 is 128 or more. Ties take the lowest
+predecessor s. Because every state reaches every state in one step, the spread
+of the four path metrics never exceeds one branch metric (63), two candidates
+never differ by more than 126, and the modulo compare is exact.
+
+Survivors and readout
+~~~~~~~~~~~~~~~~~~~~~
+
+The survivor of state s' after step m holds P(m) = s', its chosen predecessor
+P(m-1) and the survivor of that predecessor before. After step 63 the best
+state is the lowest state among those whose path metric is smallest (by the
+modulo compare). Its survivor gives P(12) to P(51), which are the precoded
+decisions of symbols 0 to 39 of beat n.
+
+An engine latches a, p1 and p2 at its window's start and keeps them for the
+whole window.
+
+Output
+------
+
+The top removes the precoding across window boundaries,
+
+.. math:: G(j) = (P(j) + P(j-1)) \bmod 4
+
+where, for symbol 0 of window n, P(j-1) is symbol 39 of the window output
+before it. It is taken as 0 for the first window output after a core reset
+and for the first window output after a dropped beat. Cycles without a
+window output keep the last P. The output stage then Gray-decodes G to bits as
+above.
+
+Window n's decisions are in the decision output register in cycle c(n) + 75,
+for every window, so the latency from the sample input register to the
+decision output register is 75 cycles, constant, against the specification's
+limit of D + 36 = 76. A dropped beat gives an empty output slot (``fec_valid``
+low) in cycle c(n) + 75. ``fec_data`` is zero whenever ``fec_valid`` is low.
+Windows leave in input order, because all engines have the same fixed delay,
+and at most one window finishes in any cycle.
+
+Adaptation
+----------
+
+The adaptation unit runs sign-sign LMS on a, p1 and p2 from decided windows.
+Each coefficient has a 16-bit accumulator, whose top bits are the coefficient
+in use:
+
+===========  ===================  ============  ========================
+coefficient  accumulator          coefficient   range and saturation
+===========  ===================  ============  ========================
+a            ACC_A, unsigned      ACC_A[15:12]  0 to 65535
+p1           ACC_P1, signed       ACC_P1[15:10] -32768 to 32767
+p2           ACC_P2, signed       ACC_P2[15:10] -32768 to 32767
+===========  ===================  ============  ========================
+
+Window selection
+~~~~~~~~~~~~~~~~
+
+Window n is adapted when, with the configuration in effect at beat n,
+adaptation is enabled, n mod 2^K is 0 (K from 7 to 15, from the control
+register) and beat n starts its window. At beat n the unit takes working
+copies of the three accumulators as they stand in effect at beat n (after any
+change applied at beat n), and latches the two step sizes. Only the working
+copies change during the run. Because K is 7 or more, adapted windows are at
+least 128 beats apart, and their runs and capture buffers never overlap.
+
+Update
+~~~~~~
+
+The run covers window symbols j = 3 to 39, in order, whose past samples and
+decisions all lie in the window. Here y_j is sample j of beat n, P_j the
+window's precoded decision of symbol j, and A, p1 and p2 those of window n:
+
+.. math::
+
+   e_j = y_j - t(P_{j-1}, P_j)
+
+   \hat n_j = \lfloor (p_1 e_{j-1} + p_2 e_{j-2} + 16) / 32 \rfloor
+
+   \varepsilon_j = e_j - \hat n_j
+
+   ACC_A \leftarrow sat(ACC_A + step_a \cdot sgn(e_j) \cdot sgn(L(P_{j-1})))
+
+   ACC_{P1} \leftarrow sat(ACC_{P1} + step_p \cdot sgn(\varepsilon_j) \cdot sgn(e_{j-1}))
+
+   ACC_{P2} \leftarrow sat(ACC_{P2} + step_p \cdot sgn(\varepsilon_j) \cdot sgn(e_{j-2}))
+
+with sgn(0) = 0. The three updates of one symbol all read the values before
+that symbol. step_a and step_p are unsigned 8-bit register fields.
+
+Lag and write priority
+~~~~~~~~~~~~~~~~~~~~~~
+
+The working copies become the accumulators in effect at beat n + 128, so new
+coefficients from window n take effect for windows n + 128 onward, counted in
+beats. The result never depends on cycle timing. A coefficient write applied
+at any beat from n + 1 to n + 128 cancels the whole adaptation of window n,
+whether it is pending, running or finished, so a write wins over an update on
+the same beat. A coefficient write loads the accumulators with the written
+coefficients and zero fraction bits. A core reset cancels every adaptation.
+
+Configuration and the apply point
+---------------------------------
+
+The working copy of every configuration field lives in the core domain. An
+AHB write to a core register crosses to the core by a request and acknowledge
+handshake with held data. The core applies it between two beats: it takes
+effect from the next beat on, and the core records that beat's number (the
+beat count at the moment of the apply) in the APPLIED register. Windows of
+beats from that number onward use the new value. The testbench reads APPLIED
+and hands it to the model. The crossing's delay varies by a cycle with the
+clocks' phase, but the result is fixed once APPLIED is known.
+
+Clocks
+------
+
+=============  ========  ==========  =======  ===============================
+clock          port      functional  shift    setup / hold uncertainty
+=============  ========  ==========  =======  ===============================
+core clock     core_clk  1.25 ns     10 ns    30 ps / 8 ps
+fabric clock   fab_clk   2.5 ns      10 ns    75 ps / 8 ps (shift: 30 / 8)
+=============  ========  ==========  =======  ===============================
+
+The two clocks are asynchronous. The fabric domain holds only the AHB-Lite
+slave, the request side of the write handshake and the read shadows. Every
+crossing is a two-flop synchronizer on a request or acknowledge level, with
+data held stable while it is sampled. Crossings and the asynchronous reset
+are bounded by set_max_delay of 1.25 ns.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+core_rst_n is asynchronous. It clears a two-flop synchronizer at once, and two
+ordinary flops follow, so the internal core reset is asserted and released
+synchronously to ``core_clk`` even when core_rst_n falls at any point of the
+cycle. A fall shorter than a cycle is still caught. Every core flop takes the
+internal reset through its D logic, since ASAP7's scan flops have no
+asynchronous reset.
+
+The internal reset is asserted from the second rising edge after core_rst_n
+falls, and ``fec_valid`` is low from the third. When core_rst_n rises at least a setup time before a rising edge E1,
+the input register is cleared at E1 to E4 and samples the first beat (beat 0)
+at E5, the fifth rising edge at which core_rst_n is high. A beat presented
+earlier is ignored. An asynchronous release can move this by one cycle.
+
+The internal reset reaches the tiles through the same register ranks as the
+strobes, and the output tree and output stage stay in reset for that depth, so
+no window from before a reset comes out after it. During a core reset and
+until the first window after it: ``fec_valid`` and ``fec_data`` are 0, every
+configuration field returns to its reset value, the beat count, the drop and
+late-tail counters and APPLIED are 0, every adaptation is cancelled, and every
+engine is reset (its clock gate is enabled by reset), including idle ones.
+
+The fabric domain keeps running. An AHB access to a core register while the
+core is in reset, or one still waiting when the core enters reset, ends with
+an ERROR response. Reads of core registers after the core leaves reset wait
+until a complete new copy of the core's registers has reached the shadows.
+
+Fabric reset
+~~~~~~~~~~~~
+
+fab_rst_n is HRESETn. It is released synchronously to ``fab_clk`` by the
+system, as AHB-Lite requires, and is used directly as the fabric domain's
+synchronous reset, timed like the AHB inputs. It must stay low for at least
+four ``fab_clk`` cycles. A transfer in the first cycle after its release is
+accepted.
+
+The core keeps running with its configuration during a fabric reset. A write
+still waiting in the handshake when the fabric enters reset is either applied
+whole or not at all (APPLIED tells which). The shadows are marked invalid, and
+a read of a core register after the fabric leaves reset waits until a complete
+new copy has crossed, so it never returns a value that the core is not using.
+
+Test
+----
+
+Full scan uses mux-D scan flops (SDFHx*) swapped in after the floorplan and
+stitched by placement. Chains never cross a clock domain or a tile edge, so no
+lockup latches are needed.
+
+============  =====  ===============================  ==========
+level         chains  content                          ports
+============  =====  ===============================  ==========
+mlsd_tile     2      the tile's flops, about half each scan_in[1:0]
+mlsd          35     32 tile chains, 2 core, 1 fabric  scan_in[34:0]
+============  =====  ===============================  ==========
+
+Top chain 2t and 2t+1 are tile t's two chains (t = 0 to 15), chains 32 and 33
+are the top's core chains and chain 34 is the fabric chain. The integrated
+clock gates (ICGx*) take scan_en on their test pin. test_mode bypasses the two
+asynchronously cleared flops of the core reset synchronizer, which are the only
+flops that are not scanned.
+
+=======  ========  =========  ===================
+mode     scan_en   test_mode  clocks
+=======  ========  =========  ===================
+func     0         0          1.25 ns and 2.5 ns
+shift    1         1          both at 10 ns
+=======  ========  =========  ===================
+
+Latency
+-------
+
+Each row gives the cycle, counted from the cycle in which the sample input
+register holds a beat, in which the named register holds that beat's result.
+
+=========================================================  =====
+stage                                                      cycle
+=========================================================  =====
+launch register, west end of the spine                     1
+spine rank (one copy for each half)                        2
+tile edge register                                         3
+sample store                                               4
+candidate registers for step 0 (computed in cycles 4, 5)   6
+path metrics and survivors after steps 0 to 63             7 to 70
+tile output register, after the readout                    71
+output OR tree ranks                                       72, 73
+output stage                                               74
+decision output register                                   75
+=========================================================  =====
+
+The tail of window n is read by the candidate stage of step 52 in cycle
+c(n) + 56, and beat n+1 reaches the store in cycle c(n+1) + 4, which gives the
+52-cycle rule. An engine's next window can start 65 cycles after its last:
+the old window's last store read is in cycle 67 and its readout in cycle 70,
+while the new window's samples reach the store in cycle 69 and its step 0 runs
+in cycle 71.
+
+Levels
+------
+
+=========  ==========  ======  ===========================
+level      module      copies  instances
+=========  ==========  ======  ===========================
+top        mlsd        1
+tile       mlsd_tile   16      u_tile_0 to u_tile_15
+=========  ==========  ======  ===========================
+
+Every tile port but core_clk and scan_en is registered at the tile edge, so
+the top's wires to a tile have a whole cycle. Tile t's engines are engines 4t
+to 4t+3, and tiles 0 to 7 form the upper row (west to east) and 8 to 15 the
+lower row.
+
+Units and sizes
+---------------
+
+========================  =====  ====================================================
+unit                      level  function
+========================  =====  ====================================================
+sample store              engine 64 slots of 7 bits in three capture groups with a valid
+                                 flag each, read three samples a step
+candidate branch metrics  engine two pipeline stages, 64 candidate metrics a step
+ACS                       engine radix-4, four states, 8-bit modulo metrics
+survivors                 engine register exchange, 4 states x (D + 2) entries of 2 bits
+best-state readout        engine four-way modulo minimum and survivor select
+tile edge                 tile   registers on every port, engine clock gates, output OR
+window scheduler          top    pointer, start and drop rule, strobes, counters
+sample and decision spine top    bus ranks and the balanced OR tree
+output stage              top    precoding removal, Gray output, output register
+adaptation                top    sign-sign LMS of a, p1 and p2
+registers and crossings   top    AHB-Lite slave, handshakes, reset synchronizers
+========================  =====  ====================================================
+
+The candidate unit works one step ahead of the ACS. For step m it builds a
+candidate for each predecessor s, next state s' and survivor decision
+u = P(m-2), 64 in all. P(m-3) is already known for each u when the candidates
+are built, so it selects a term there. The ACS loop is then candidate select
+by u, add, four-way modulo compare, select and survivor update, in one cycle.
+This loop and the candidate stage that reads the last decisions are the two
+critical paths. They are built in LVT. SLVT is barred in synthesis and allowed
+only in a capped pass on the worst remaining paths, keeping SLVT to at most
+25% of the cells at each level.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2:1. Samples enter at the west end of the
+spine and decisions leave at its east end. AHB, scan, both clocks and both
+resets are on the south edge, and reach the spine through the middle channels
+of the lower row. The tiles sit in two rows of eight on either side of a
+horizontal spine that holds the top logic. The upper row stands R0 and the
+lower row MX, so that both face the spine, and every tile has all its signal
+pins on its spine edge.
+
+=======================  ==========================================================
+item                     value and derivation
+=======================  ==========================================================
+tile outline             70.848 x 113.4 um: 41 x 1.728 um wide and 210 x 0.54 um
+                         tall, 1.60 tall to 1 wide
+tile utilization         58% at the floorplan, after the scan-flop swap
+channel                  10.368 um (6 x 1.728 um), under the 12 um limit
+column pitch             81.216 um (47 x 1.728 um), so every copy's pins lie on
+                         the top's M3, M5 and M6 tracks
+tile row                 8 x 70.848 + 7 x 10.368 = 639.36 um
+spine                    about 85 um tall, the full width of the die
+die                      about 650 x 325 um
+=======================  ==========================================================
+
+The figures of the first synthesis and placement, which recompute the tile
+outline from the measured cell area, are in the run records (runs/).
+
+The spine holds, west to east, the input register, the scheduler and the
+launch register, the two sample-bus rank copies at the quarter points (each
+drives the four columns of its half, upper and lower row), the adaptation
+unit and the registers near the middle, and the OR tree and output stage
+toward the east. The OR tree's first rank joins the four tiles of two
+neighbouring columns, and its second rank joins the four groups.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Tiles route on M1 to M6. A third of the M6 tracks over every tile stays free
+for the top's sample and decision buses to the lane's neighbours, split into
+several horizontal bands between the tile's M6 supply straps, in the same
+place in every tile, so that no part of the tile relies on M5 alone to carry
+supply across a wide band. The top routes on M1 to M7, and M8 and M9 carry
+power only.
+
+Clock tree
+----------
+
+core_clk enters at the middle of the south edge and is built as a balanced
+trunk along the spine to each tile column. The top's tree balances its spine
+registers against the tile's internal insertion delay, taken from the tile's
+timing view, and not against the tile's clock pin. Otherwise the tile edge
+registers clock about 100 ps after the spine ranks that feed them, and hold
+fails at the fast corner on every tile input. fab_clk drives only the AHB
+slave and the fabric side of the crossings, near the middle of the spine.
+
+Power grid
+----------
+
+=========  ======================================================================
+layer      use
+=========  ======================================================================
+M1, M2     cell rails
+M5         vertical straps in the tile, pitch set by the tile's IR analysis
+M6         horizontal straps in the tile outside the free bands; the tile's pins
+M7         top straps that land on the tiles' M6 pins and on the spine
+M8, M9     top mesh, fed from the bumps
+=========  ======================================================================
+
+The static IR drop is shared out as at most 1% in the tile and 2% at the top,
+3% in all, since the drops of the two levels add. A tile draws about 8 mW.
+
+Constraints
+-----------
+
+=============  =====  ===========  ============  ===============================
+ports          mode   input delay  output delay  reason
+=============  =====  ===========  ============  ===============================
+eq_*           func   450 ps                     the equalizer abuts on the west
+fec_*          func                600 ps        the FEC sits past the east edge
+h*, fab_rst_n  func   1.1 ns       1.1 ns        AHB-Lite on the south edge
+all            shift  4 ns         4 ns          tester
+=============  =====  ===========  ============  ===============================
+
+Port delays count from the mean clock arrival at the registers. Every port is
+driven by BUFx2_ASAP7_75t_R and loaded with 10 fF. The crossings and
+core_rst_n are bounded by set_max_delay of 1.25 ns with the clock latency
+ignored and hold not checked. Timing is signed off with 5% OCV at the SS and
+FF corners.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile input is registered at the tile edge and every output leaves from
+a register, so the budgets split one cycle between the spine and the tile.
+A spine rank sits at a quarter point and drives its half's four columns: the
+farthest tile pin is about 120 um along the spine and 45 um across it, about
+165 um of wire with a fanout of eight per bit. With a flop's clock-to-output
+of about 50 ps and a buffered wire of about 200 ps, 700 ps of the 1,250 ps
+period is given to the outside, both for inputs and outputs. The tile keeps
+the other 550 ps, less the uncertainty, for the short path between its pin and
+its edge register.
+
+============  =====  ======  ======
+tile ports    mode   min     max
+============  =====  ======  ======
+inputs        func   0 ps    700 ps
+outputs       func   0 ps    700 ps
+all           shift  0 ps    4 ns
+============  =====  ======  ======
+
+The minimum of 0 ps relies on the top's tree balancing the spine ranks to the
+tile's internal insertion delay.
+
+Verification
+------------
+
+The self-checking top-level testbench (tb/) compares every output cycle of
+``fec_valid`` and ``fec_data`` with the reference model, including zero data
+when idle. Its runs are listed in the testbench's own notes (tb/README.rst).
+The sustained workload runs at 64 beats in every 65 cycles and prints the
+figures that the limits read (symbols per cycle, dropped windows, latency and
+its spread, window symbols).
