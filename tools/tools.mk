@@ -1,0 +1,19 @@
+# synthesis
+SYNTH = gatesyn
+SYNTH_THREADS = 4
+SYNTH_EFFORT = high
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route, OpenROAD's commands and Tcl
+PNR = laypnr
+PNR_THREADS = 4
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# simulation
+SIM = poppy
+SIM_RUN = $(SIM) sim
+
+# equivalence
+EQUIV = eqcheck
+EQUIV_RUN = $(EQUIV) --config
