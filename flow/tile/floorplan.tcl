@@ -1,0 +1,69 @@
+source flow/tile/settings.tcl
+
+# netlist and constraints
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach lib $liberty {
+    read_liberty $lib
+}
+read_verilog $results/synth.v
+link_design $design
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+# cell area once every flop is an SDFH
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regsub {^DFFHQN(x[0-9]+_)} [$master getName] {SDFH\1} twin]} {
+        set master [$db findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set cell_area [expr {$cell_area / $dbu / $dbu}]
+
+# outline on the column and row grid, nearest to the aspect ratio; the core keeps a row's
+# height clear of every edge, so that the rails and their vias stay inside and no rail
+# end becomes a supply pin
+set core_area [expr {$cell_area / $core_utilization}]
+set ideal_width [expr {sqrt($core_area / $aspect_ratio)}]
+set best {}
+foreach columns [list [expr {int($ideal_width / $width_step)}] [expr {int($ideal_width / $width_step) + 1}]] {
+    set width [expr {$columns * $width_step}]
+    set core_height [expr {round($core_area / ($width - 2 * $core_margin) / $height_step) * $height_step}]
+    set height [expr {$core_height + 2 * $core_margin}]
+    set error [expr {abs($height / $width - $aspect_ratio)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $width $height]
+    }
+}
+lassign $best -> width height
+set core [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+puts [format "outline: %.3f x %.3f um, ratio %.3f, cells %.1f um2 after scan swap, core utilization %.1f%%" \
+    $width $height [expr {$height / $width}] $cell_area \
+    [expr {100 * $cell_area / (($width - 2 * $core_margin) * ($height - 2 * $core_margin))}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# scan flops
+source flow/scan_swap.tcl
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# power grid and free bands
+source flow/tile/pdn.tcl
+
+# pins on the spine edge
+source flow/tile/pins.tcl
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
+report_design_area
