@@ -1,0 +1,96 @@
+.PHONY: synth-top floorplan-top place-top early-top tile-views check-floorplan
+
+TOP = $(BUILD)/mlsd
+TOP_RTL = $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv)) rtl/mlsd_tile.sv rtl/mlsd_clock_gate.sv
+TOP_SDC = sdc/mlsd.func.sdc sdc/mlsd.shift.sdc
+TOP_FLOW = flow/top/settings.tcl
+# the core reset synchronizer's pair is the top's only use of asynchronously cleared flops
+TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
+
+# tile views, from the tile's placed database, one session a corner
+TILE_VIEWS = $(TOP)/tile
+# the corners' libraries stay out of the slow corner's folder, which the tile flow reads whole,
+# and the fast corner's later SIMPLE RVT library is left out, as it would give those cells twice
+CORNER_LIB_DIR = $(TOP)/lib
+TILE_CORNER_LIBS = $(filter-out %_250407.lib,$(patsubst %.gz,%,$(addprefix $(CORNER_LIB_DIR)/,$(notdir $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_*)))))))
+TOP_TILE_LEF ?= $(TILE_VIEWS)/mlsd_tile.lef
+TOP_TILE_LIB ?= $(TILE_VIEWS)/mlsd_tile_SS.lib
+TOP_ENV = RESULTS=$(TOP) LIBERTY_FILES="$(LIBS)" TILE_LEF=$(TOP_TILE_LEF) TILE_LIBERTY=$(TOP_TILE_LIB) SDC_FILE=sdc/mlsd.func.sdc
+
+all: $(if $(wildcard rtl/mlsd.sv),place-top)
+
+$(CORNER_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(CORNER_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+tile-views: $(TILE_VIEWS)/mlsd_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/mlsd_tile_$(corner).lib)
+
+# the views are written from the tile's constraints without port drivers, since a driver
+# on the clock port would count into every arc of the view
+$(TILE_VIEWS)/views.sdc: sdc/mlsd_tile.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_VIEWS)/views.sum: $(TILE)/place.odb $(TILE_VIEWS)/views.sdc flow/top/tile_views.tcl FORCE
+	$(stamp)
+
+$(TILE_VIEWS)/mlsd_tile.lef: $(TILE_VIEWS)/views.sum
+	VIEW=abstract TILE_DB=$(TILE)/place.odb VIEW_FILE=$@ $(PNR_RUN) flow/top/tile_views.tcl > $(TILE_VIEWS)/abstract.log 2>&1 || (tail -20 $(TILE_VIEWS)/abstract.log; exit 1)
+
+$(TILE_VIEWS)/mlsd_tile_%.lib: $(TILE_VIEWS)/views.sum $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
+	VIEW=timing CORNER=$* TILE_DB=$(TILE)/place.odb VIEW_FILE=$@ VIEW_SDC=$(TILE_VIEWS)/views.sdc \
+	LIBERTY_FILES="$(call TILE_CORNER_LIBS,$*)" $(PNR_RUN) flow/top/tile_views.tcl > $(TILE_VIEWS)/timing_$*.log 2>&1 || (tail -20 $(TILE_VIEWS)/timing_$*.log; exit 1)
+
+# synthesis, with the tile as a black box
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.sum: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LIBS) $(TOP_TILE_LIB) FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	SYNTH_TOP=mlsd SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=mlsd_tile SYNTH_SDC=sdc/mlsd.func.sdc \
+	SYNTH_LIBS="$(LIBS) $(TOP_TILE_LIB)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@ SYNTH_REPORT=$(TOP)/synth_report.txt \
+	$(SYNTH_RUN) > $(TOP)/synth.log 2>&1 || (tail -20 $(TOP)/synth.log; exit 1)
+
+# floorplan with tiles, taps, grid, pins and scan flops
+floorplan-top: $(TOP)/floorplan.odb
+
+$(TOP)/floorplan.sum: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/macros.tcl flow/top/power.tcl flow/top/pins.tcl \
+                      flow/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
+	$(stamp)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sum
+	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(PNR_RUN) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; exit 1)
+
+$(TOP)/floorplan.def: $(TOP)/floorplan.odb
+
+# placement, scan chains and repair with ideal clocks
+place-top: $(TOP)/place.odb $(TOP)/place.png
+
+$(TOP)/place.sum: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/regions.tcl flow/scan_stitch.tcl $(TOP_FLOW) $(TOP_SDC) \
+                  $(TOP_TILE_LIB) FORCE
+	$(stamp)
+
+$(TOP)/place.odb: $(TOP)/place.sum
+	$(TOP_ENV) $(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; exit 1)
+
+$(TOP)/place.def: $(TOP)/place.odb
+
+$(TOP)/place.png: $(TOP)/place.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
+
+early-top: $(TOP)/place.def
+	signoff run signoff/mlsd.toml --early $(TOP)/place.def
+
+# floorplan and scan targets at both levels, which both run before the rule fails
+check-floorplan: $(TILE)/floorplan.def $(TILE)/place.def $(TOP)/place.def
+	LEVEL=tile FLOORPLAN_DEF=$(TILE)/floorplan.def PLACED_DEF=$(TILE)/place.def $(TILE_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
+	tile=$$?; \
+	LEVEL=top PLACED_DEF=$(TOP)/place.def $(TOP_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
+	top=$$?; \
+	exit $$((tile || top))

@@ -1,0 +1,70 @@
+set design mlsd
+set results $::env(RESULTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set liberty_files $::env(LIBERTY_FILES)
+set tile_lef $::env(TILE_LEF)
+set tile_liberty $::env(TILE_LIBERTY)
+set sdc_file $::env(SDC_FILE)
+
+# floorplan
+set site asap7sc7p5t
+set tile_master mlsd_tile
+set columns 8
+set column_grid 1.728
+set channel_width 10.368
+set spine_height 85.05
+set margin_x 5.184
+set margin_y 6.48
+set core_margin 1.08
+set tile_halo 1.08
+set row_min_width 14.0
+
+# signal routing layers, with M8 and M9 kept for the supply mesh
+set min_routing_layer M2
+set max_routing_layer M7
+
+# pins
+set spine_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set south_pin_span 180.0
+
+# power grid
+set rail_width 0.018
+set strap_width_m7 0.544
+set strap_pitch_m7 10.368
+set strap_width_m8 1.6
+set strap_pitch_m8 21.6
+set strap_width_m9 1.6
+set strap_pitch_m9 41.472
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set resistance_m8 8.4e-3
+set resistance_m9 8.9e-3
+
+# placement
+# spine regions as name, west and east edge in shares of the die width, and cells by hierarchy
+set spine_regions {
+    west_end 0.0 0.10 {u_scheduler.* u_sample_spine.beat_* u_sample_spine.launch_*}
+    west_rank 0.20 0.30 {u_sample_spine.west_*}
+    middle 0.40 0.60 {u_reset_synchronizer.* u_adaptation.* u_core_registers.* u_ahb_slave.*}
+    east_rank 0.70 0.80 {u_sample_spine.east_*}
+    east_end 0.90 1.0 {u_decision_tree.window_* u_output_stage.*}
+}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4*}
+set place_density 0.45
+set setup_margin 0
+
+# scan
+# chains 0 to 31 are the tiles' own, passed through the top
+set scan_enable scan_en
+set scan_chains {
+    core_clk {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]}}
+    fab_clk {{scan_in[34] scan_out[34]}}
+}
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_column_width 40.0
+set scan_chain_file $results/scan_chains.txt
