@@ -27,7 +27,12 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages for the equivalence check, on request; they leave the netlist as it is
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+    set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 write_netlist -flat -paths $netlist
 
 # reports
