@@ -61,6 +61,31 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # power grid and free bands
 source flow/tile/pdn.tcl
 
+# every supply pin on its net, and each grid in one piece
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $supply} {
+            incr open_pins
+            if {$open_pins <= 20} {
+                puts "supply: [$inst getName] ([[$inst getMaster] getName]) pin [[$iterm getMTerm] getName] is not on $supply"
+            }
+        }
+    }
+}
+if {$open_pins > 0} {
+    error "supply: $open_pins supply pins are not connected after global_connect"
+}
+puts "supply: every instance's supply pins are on VDD and VSS"
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 # pins on the spine edge
 source flow/tile/pins.tcl
 

@@ -4,7 +4,13 @@ foreach lib $liberty {
     read_liberty $lib
 }
 read_db $results/floorplan.odb
+
+# a constraint that matches nothing is only a warning, so any warning while reading stops the run
+utl::teeStringBegin
 read_sdc $func_sdc
+if {[regexp {\[WARNING} [utl::teeStringEnd]]} {
+    error "constraints: $func_sdc does not read cleanly, see the warnings above"
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -142,6 +148,11 @@ check_placement
 # functional timing with ideal clocks, utilization and threshold mix
 set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -placement
+
+# every port and endpoint constrained in the functional mode
+if {![check_setup -verbose]} {
+    error "timing: check_setup finds unconstrained ports or endpoints in the functional mode, see above"
+}
 set report $results/place_report.txt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
