@@ -6,7 +6,7 @@ BUILD = build
 LIB_DIR = $(BUILD)/lib/asap7
 
 .DEFAULT_GOAL := all
-.PHONY: all synth-tile floorplan-tile place-tile early-tile FORCE
+.PHONY: all synth-tile floorplan-tile place-tile early-tile equiv-tile FORCE
 
 # run-time copies of the slow corner, LVT and RVT
 LIB_SOURCES = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*)))
@@ -73,4 +73,74 @@ $(TILE)/place.png: $(TILE)/place.def flow/tile/image.tcl $(TILE_FLOW)
 early-tile: $(TILE)/place.def
 	signoff run signoff/mlsd_tile.toml --early $(TILE)/place.def
 
+include tools/equiv.mk
+
 -include flow/top.mk
+
+# continuous integration: each step runs, the failures are counted
+.PHONY: ci bench-top bench-tile
+CI_STEPS = bench-top bench-tile place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_CHECKS ?= lock,design,bench
+
+bench-top:
+	signoff run signoff/mlsd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/mlsd.ci
+
+bench-tile:
+	signoff run signoff/mlsd_tile.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/mlsd_tile.ci
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# tile, clock tree to hand-off views; both corners are repaired, and each view is written
+# in a session of its own corner
+.PHONY: cts-tile route-tile gds-tile views-tile
+TILE_VIEW_DIR = $(TILE)/views
+TILE_CORNER_ENV = $(TILE_ENV) FAST_LIBERTY="$(call TILE_CORNER_LIBS,FF)"
+
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/final.odb $(TILE)/final.png
+gds-tile: $(TILE)/final.gds
+views-tile: $(TILE_VIEW_DIR)/mlsd_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/mlsd_tile_$(corner).lib)
+
+$(TILE)/cts.sum: $(TILE)/place.odb flow/tile/cts.tcl $(TILE_FLOW) $(TILE_SDC) $(call TILE_CORNER_LIBS,FF) FORCE
+	$(stamp)
+
+$(TILE)/cts.odb: $(TILE)/cts.sum
+	$(TILE_CORNER_ENV) $(PNR_RUN) flow/tile/cts.tcl > $(TILE)/cts.log 2>&1 || (tail -20 $(TILE)/cts.log; exit 1)
+
+$(TILE)/route.sum: $(TILE)/cts.odb flow/tile/route.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(TILE)/final.odb: $(TILE)/route.sum
+	$(TILE_CORNER_ENV) $(PNR_RUN) flow/tile/route.tcl > $(TILE)/route.log 2>&1 || (tail -20 $(TILE)/route.log; exit 1)
+
+$(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
+
+$(TILE)/final.png: $(TILE)/final.def flow/tile/image.tcl $(TILE_FLOW)
+	QT_QPA_PLATFORM=offscreen $(TILE_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_init -exit flow/tile/image.tcl > $(TILE)/final_image.log 2>&1
+
+$(TILE)/final.gds: $(TILE)/final.def flow/tile/gds.tcl $(TILE_FLOW)
+	$(TILE_ENV) tclsh flow/tile/gds.tcl > $(TILE)/gds.log 2>&1 || (tail -20 $(TILE)/gds.log; exit 1)
+
+# views from the routed tile; the timing views take the constraints without port drivers,
+# since a driver on the clock port would count into every arc
+$(TILE_VIEW_DIR)/views.sdc: sdc/mlsd_tile.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_VIEW_DIR)/views.sum: $(TILE)/final.odb $(TILE_VIEW_DIR)/views.sdc flow/tile/views.tcl $(TILE_FLOW) FORCE
+	$(stamp)
+
+$(TILE_VIEW_DIR)/mlsd_tile.lef $(TILE_VIEW_DIR)/mlsd_tile.v: $(TILE_VIEW_DIR)/views.sum
+	$(TILE_ENV) VIEW=abstract VIEW_DIR=$(TILE_VIEW_DIR) $(PNR_RUN) flow/tile/views.tcl > $(TILE_VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(TILE_VIEW_DIR)/abstract.log; exit 1)
+
+$(TILE_VIEW_DIR)/mlsd_tile_%.lib: $(TILE_VIEW_DIR)/views.sum $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
+	$(TILE_ENV) VIEW=timing CORNER=$* VIEW_DIR=$(TILE_VIEW_DIR) VIEW_SDC=$(TILE_VIEW_DIR)/views.sdc \
+	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*)" $(PNR_RUN) flow/tile/views.tcl > $(TILE_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(TILE_VIEW_DIR)/timing_$*.log; exit 1)
