@@ -107,9 +107,9 @@ TILE_CORNER_ENV = $(TILE_ENV) FAST_LIBERTY="$(call TILE_CORNER_LIBS,FF)"
 cts-tile: $(TILE)/cts.odb
 route-tile: $(TILE)/final.odb $(TILE)/final.png
 gds-tile: $(TILE)/final.gds
-views-tile: $(TILE_VIEW_DIR)/mlsd_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/mlsd_tile_$(corner).lib)
+views-tile: $(TILE_VIEW_DIR)/mlsd_tile.lef $(TILE_VIEW_DIR)/mlsd_tile.v $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/mlsd_tile_$(corner).lib)
 
-$(TILE)/cts.sum: $(TILE)/place.odb flow/tile/cts.tcl $(TILE_FLOW) $(TILE_SDC) $(call TILE_CORNER_LIBS,FF) FORCE
+$(TILE)/cts.sum: $(TILE)/place.odb flow/tile/cts.tcl tools/cts_hook.tcl $(TILE_FLOW) $(TILE_SDC) $(call TILE_CORNER_LIBS,FF) FORCE
 	$(stamp)
 
 $(TILE)/cts.odb: $(TILE)/cts.sum
@@ -126,7 +126,10 @@ $(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
 $(TILE)/final.png: $(TILE)/final.def flow/tile/image.tcl $(TILE_FLOW)
 	QT_QPA_PLATFORM=offscreen $(TILE_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_init -exit flow/tile/image.tcl > $(TILE)/final_image.log 2>&1
 
-$(TILE)/final.gds: $(TILE)/final.def flow/tile/gds.tcl $(TILE_FLOW)
+$(TILE)/gds.sum: $(TILE)/final.def flow/tile/gds.tcl $(TILE_FLOW) FORCE
+	$(stamp)
+
+$(TILE)/final.gds: $(TILE)/gds.sum
 	$(TILE_ENV) tclsh flow/tile/gds.tcl > $(TILE)/gds.log 2>&1 || (tail -20 $(TILE)/gds.log; exit 1)
 
 # views from the routed tile; the timing views take the constraints without port drivers,
@@ -138,7 +141,7 @@ $(TILE_VIEW_DIR)/views.sdc: sdc/mlsd_tile.func.sdc
 $(TILE_VIEW_DIR)/views.sum: $(TILE)/final.odb $(TILE_VIEW_DIR)/views.sdc flow/tile/views.tcl $(TILE_FLOW) FORCE
 	$(stamp)
 
-$(TILE_VIEW_DIR)/mlsd_tile.lef $(TILE_VIEW_DIR)/mlsd_tile.v: $(TILE_VIEW_DIR)/views.sum
+$(TILE_VIEW_DIR)/mlsd_tile.lef $(TILE_VIEW_DIR)/mlsd_tile.v &: $(TILE_VIEW_DIR)/views.sum
 	$(TILE_ENV) VIEW=abstract VIEW_DIR=$(TILE_VIEW_DIR) $(PNR_RUN) flow/tile/views.tcl > $(TILE_VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(TILE_VIEW_DIR)/abstract.log; exit 1)
 
 $(TILE_VIEW_DIR)/mlsd_tile_%.lib: $(TILE_VIEW_DIR)/views.sum $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)

@@ -55,3 +55,28 @@ set edge_band_height 5.4
 set engine_bottom 6.48
 set engine_channel 1.08
 set engine_pattern {*engine*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 40
+set tree_hook tools/cts_hook.tcl
+set setup_margin 10
+set hold_margin 10
+set edge_region edge
+
+# routing
+set route_threads 8
+set layer_adjustments {M2 0.2 M3 0.25 M4 0.1 M5 0.25 M6 0.25}
+set route_bottom_layer M2
+set route_top_layer M6
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $platform/rcx_patterns.rules
+
+# layout stream
+set layout_tech $platform/KLayout/asap7.lyt
+set cell_layouts [list \
+    $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform/gds/asap7sc7p5t_28_L_220121a.gds]
