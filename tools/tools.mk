@@ -17,3 +17,7 @@ SIM_RUN = $(SIM) sim
 # equivalence
 EQUIV = eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+# gate-level and four-state checks
+SIM_TOP = --top
+SIM_OPTIONS = -f tools/sim_options.f

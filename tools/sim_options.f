@@ -1,0 +1,4 @@
+-nospecify
+--timescale 1ns/1ps
+--threads 4
+--build-threads 4
