@@ -147,3 +147,129 @@ $(TILE_VIEW_DIR)/mlsd_tile.lef $(TILE_VIEW_DIR)/mlsd_tile.v &: $(TILE_VIEW_DIR)/
 $(TILE_VIEW_DIR)/mlsd_tile_%.lib: $(TILE_VIEW_DIR)/views.sum $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
 	$(TILE_ENV) VIEW=timing CORNER=$* VIEW_DIR=$(TILE_VIEW_DIR) VIEW_SDC=$(TILE_VIEW_DIR)/views.sdc \
 	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*)" $(PNR_RUN) flow/tile/views.tcl > $(TILE_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(TILE_VIEW_DIR)/timing_$*.log; exit 1)
+
+# own gate-level checks, scan shift through every chain and four-state outputs after reset
+.PHONY: scan-sim xcheck
+SIM_BUILD = $(BUILD)/sim
+SIM_TIMEOUT = 170
+CELL_MODELS = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM)/verilog/stdcell/empty.v)
+SCAN_TILE_NETLIST ?= $(TILE)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
+SCAN_TILE_CHAINS ?= $(TILE)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+XCHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
+XCHECK_NETLISTS ?= $(TILE)/final.v $(TOP)/final.v
+
+# the kit's models name the RVT cells only, so run-time copies under the LVT names serve the rest
+$(SIM_BUILD)/cells.f: $(CELL_MODELS)
+	@mkdir -p $(SIM_BUILD)/cells
+	@rm -f $@
+	@for model in $^; do \
+	  name=$$(basename $$model .v); \
+	  cp $$model $(SIM_BUILD)/cells/$$name.v; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(SIM_BUILD)/cells/$${name}_lvt.v; \
+	  echo $(SIM_BUILD)/cells/$$name.v $(SIM_BUILD)/cells/$${name}_lvt.v >> $@; \
+	done
+
+# one simulation run into $(SIM_BUILD)/NAME.log, after a check of its inputs
+define sim_check
+missing=0; \
+for file in $(2); do \
+  if [ ! -f $$file ]; then echo "FAIL missing $$file"; missing=1; fi; \
+done > $(SIM_BUILD)/$(1).log; \
+if [ $$missing -eq 0 ]; then \
+  echo "simulating $(1)"; \
+  timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) $(3) >> $(SIM_BUILD)/$(1).log 2>&1; \
+  echo "exit $$?" >> $(SIM_BUILD)/$(1).log; \
+fi
+endef
+
+# a run that stops without its totals, or with an error or timeout, counts as one more failure
+define sim_summary
+passed=0; failed=0; \
+for run in $(1); do \
+  log=$(SIM_BUILD)/$$run.log; \
+  grep -E '^(PASS|FAIL) ' $$log | sed "s/^\([A-Z]*\) /\1 $$run, /"; \
+  passed=$$((passed + $$(grep -c '^PASS ' $$log))); \
+  failed=$$((failed + $$(grep -c '^FAIL ' $$log))); \
+  if ! grep -q '^FAIL missing' $$log && \
+     ! (grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $$log && tail -1 $$log | grep -qx 'exit 0'); then \
+    echo "FAIL $$run, the simulation did not finish, see $$log"; \
+    tail -5 $$log; \
+    failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# chain lengths by scan output, where top chain 2t + k is chain k of tile t
+scan-sim: $(SIM_BUILD)/cells.f
+	@awk '/^chain/ { match($$3, /[0-9]+/); print substr($$3, RSTART, RLENGTH), $$4 }' \
+	  $(SCAN_TILE_CHAINS) > $(SIM_BUILD)/scan_tile_lengths.txt 2>/dev/null || true
+	@awk 'FNR == NR && /^chain/ { match($$3, /[0-9]+/); for (t = 0; t < 16; t++) print 2 * t + substr($$3, RSTART, RLENGTH), $$4; next } \
+	  /^chain/ { match($$3, /[0-9]+/); print substr($$3, RSTART, RLENGTH), $$4 }' \
+	  $(SCAN_TILE_CHAINS) $(SCAN_TOP_CHAINS) > $(SIM_BUILD)/scan_chip_lengths.txt 2>/dev/null || true
+	@$(call sim_check,scan_tile,$(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS),\
+	  -f $(SIM_BUILD)/cells.f $(SCAN_TILE_NETLIST) tb/scan/scan_shift.sv tb/scan/scan_tile_tb.sv \
+	  $(SIM_TOP) scan_tile_tb +scan_lengths=$(SIM_BUILD)/scan_tile_lengths.txt)
+	@$(call sim_check,scan_chip,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_TOP_CHAINS),\
+	  -f $(SIM_BUILD)/cells.f $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/scan_shift.sv tb/scan/scan_chip_tb.sv \
+	  $(SIM_TOP) scan_chip_tb +scan_lengths=$(SIM_BUILD)/scan_chip_lengths.txt)
+	@$(call sim_summary,scan_tile scan_chip)
+
+# the top's RTL and its routed netlist, from X, through both resets, idle time and traffic
+xcheck: $(SIM_BUILD)/cells.f
+	@$(call sim_check,xcheck_rtl,$(XCHECK_RTL),\
+	  -f $(SIM_BUILD)/cells.f $(XCHECK_RTL) tb/xcheck/xcheck_tb.sv $(SIM_TOP) xcheck_tb)
+	@$(call sim_check,xcheck_netlist,$(XCHECK_NETLISTS),\
+	  -f $(SIM_BUILD)/cells.f $(XCHECK_NETLISTS) tb/xcheck/xcheck_tb.sv $(SIM_TOP) xcheck_tb)
+	@$(call sim_summary,xcheck_rtl xcheck_netlist)
+
+# flat timing of the top with every tile's routed netlist and parasitics, and the figures of both
+# levels; each mode and corner, and each level, is a session of its own. The platform's extraction
+# rules hold one process corner, so the flows' own SPEF serves both corners.
+.PHONY: flat-timing level-figures
+FLAT = $(BUILD)/mlsd_flat
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_SDC_DIR = sdc
+FLAT_ENV = RESULTS=$(FLAT) REPORT=$(FLAT)/report.txt TOP_NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v \
+           TOP_SPEF=$(TOP)/final.spef TILE_SPEF=$(TILE)/final.spef
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+# a session that stops without its line counts as a failure
+define flat_session
+$(FLAT_ENV) MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) SDC_FILE=$(FLAT_SDC_DIR)/mlsd.$(call flat_mode,$(1)).sdc \
+LIBERTY_FILES="$(call TILE_CORNER_LIBS,$(call flat_corner,$(1)))" $(PNR_RUN) flow/flat_timing.tcl > $(FLAT)/$(1).log 2>&1 \
+|| echo "$(call flat_mode,$(1)) $(call flat_corner,$(1)) not timed, see $(FLAT)/$(1).log  fail" >> $(FLAT)/report.txt
+endef
+
+# closes a report with its count; every expected line must be there and pass
+define close_report
+passed=$$(grep -c ' pass$$' $(1)); \
+failed=$$(grep -c ' fail$$' $(1)); \
+echo "$$passed passed, $$failed failed" >> $(1); \
+cat $(1); \
+test $$failed -eq 0 -a $$passed -ge $(2)
+endef
+
+flat-timing: $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,FF)
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/report.txt
+	@$(foreach run,$(FLAT_RUNS),$(call flat_session,$(run));)
+	@$(call close_report,$(FLAT)/report.txt,$(words $(FLAT_RUNS)))
+
+FIGURES_ENV = REPORT=$(FLAT)/figures.txt SDC_FILE=sdc/mlsd.func.sdc SIGNOFF_DIR=$(BUILD)/signoff \
+              TILE_DEF=$(TILE)/final.def TOP_DEF=$(TOP)/final.def
+
+level-figures: $(call TILE_CORNER_LIBS,SS)
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/figures.txt
+	@$(FIGURES_ENV) LEVEL=tile DATABASE=$(TILE)/final.odb SPEF_FILE=$(TILE)/final.spef SDC_FILE=sdc/mlsd_tile.func.sdc \
+	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS)" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_tile.log 2>&1 \
+	  || echo "tile  figures not read, see $(FLAT)/figures_tile.log  fail" >> $(FLAT)/figures.txt
+	@$(FIGURES_ENV) LEVEL=top DATABASE=$(TOP)/final.odb SPEF_FILE=$(TOP)/final.spef \
+	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS) $(TOP_TILE_LIB)" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_top.log 2>&1 \
+	  || echo "top   figures not read, see $(FLAT)/figures_top.log  fail" >> $(FLAT)/figures.txt
+	@$(call close_report,$(FLAT)/figures.txt,6)
