@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top early-top tile-views check-floorplan
+.PHONY: synth-top floorplan-top place-top early-top tile-views check-floorplan cts-top route-top gds-top
 
 TOP = $(BUILD)/mlsd
 TOP_RTL = $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv)) rtl/mlsd_tile.sv rtl/mlsd_clock_gate.sv
@@ -13,8 +13,10 @@ TILE_VIEWS = $(TOP)/tile
 # and the fast corner's later SIMPLE RVT library is left out, as it would give those cells twice
 CORNER_LIB_DIR = $(TOP)/lib
 TILE_CORNER_LIBS = $(filter-out %_250407.lib,$(patsubst %.gz,%,$(addprefix $(CORNER_LIB_DIR)/,$(notdir $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT RVT,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_*)))))))
-TOP_TILE_LEF ?= $(TILE_VIEWS)/mlsd_tile.lef
-TOP_TILE_LIB ?= $(TILE_VIEWS)/mlsd_tile_SS.lib
+# the top is built on the routed tile's views
+TOP_TILE_LEF ?= $(TILE)/views/mlsd_tile.lef
+TOP_TILE_LIB ?= $(TILE)/views/mlsd_tile_SS.lib
+TOP_TILE_FAST_LIB ?= $(TILE)/views/mlsd_tile_FF.lib
 TOP_ENV = RESULTS=$(TOP) LIBERTY_FILES="$(LIBS)" TILE_LEF=$(TOP_TILE_LEF) TILE_LIBERTY=$(TOP_TILE_LIB) SDC_FILE=sdc/mlsd.func.sdc
 
 all: $(if $(wildcard rtl/mlsd.sv),place-top)
@@ -94,3 +96,30 @@ check-floorplan: $(TILE)/floorplan.def $(TILE)/place.def $(TOP)/place.def
 	LEVEL=top PLACED_DEF=$(TOP)/place.def $(TOP_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
 	top=$$?; \
 	exit $$((tile || top))
+
+# clock tree and routing, repaired at the slow and fast corners, and the stream with the tiles' layouts
+TOP_FAST_ENV = FAST_LIBERTY_FILES="$(call TILE_CORNER_LIBS,FF)" TILE_FAST_LIBERTY=$(TOP_TILE_FAST_LIB)
+
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/final.odb $(TOP)/final.png
+gds-top: $(TOP)/final.gds
+
+$(TOP)/cts.sum: $(TOP)/place.odb flow/top/cts.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) \
+                $(call TILE_CORNER_LIBS,FF) FORCE
+	$(stamp)
+
+$(TOP)/cts.odb: $(TOP)/cts.sum
+	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
+
+$(TOP)/route.sum: $(TOP)/cts.odb flow/top/route.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+	$(stamp)
+
+# one run writes all three, so that the stream and the picture see the new DEF
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.sum
+	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
+
+$(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ openroad -no_init -exit flow/top/picture.tcl > $(TOP)/final_picture.log 2>&1
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
+	$(TOP_ENV) TILE_GDS=$(TILE)/final.gds tclsh flow/top/gds.tcl > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)

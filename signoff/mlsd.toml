@@ -17,9 +17,9 @@ sdc = ["sdc/mlsd.shift.sdc"]
 
 [[macro]]
 name = "mlsd_tile"
-lef = "build/mlsd/tile/mlsd_tile.lef"
+lef = "build/mlsd_tile/views/mlsd_tile.lef"
 gds = "build/mlsd_tile/final.gds"
-lib = { slow = "build/mlsd/tile/mlsd_tile_SS.lib", typical = "build/mlsd/tile/mlsd_tile_TT.lib", fast = "build/mlsd/tile/mlsd_tile_FF.lib" }
+lib = { slow = "build/mlsd_tile/views/mlsd_tile_SS.lib", typical = "build/mlsd_tile/views/mlsd_tile_TT.lib", fast = "build/mlsd_tile/views/mlsd_tile_FF.lib" }
 
 # scan ports carry no function in func mode; a token budget keeps their paths timed
 [[timing.port]]

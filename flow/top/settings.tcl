@@ -68,3 +68,37 @@ set scan_chains {
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_column_width 40.0
 set scan_chain_file $results/scan_chains.txt
+
+# clock tree
+set threads 4
+set shift_sdc_file sdc/mlsd.shift.sdc
+set clock_wire_layer M5
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+# the trunk gets a repeater wherever a branch would run longer than this, in um
+set clock_trunk_segment 90.0
+# clock branches more than a step earlier than the latest get a delay buffer, in ps
+set clock_balance_step 10
+set clock_balance_rounds 12
+set clock_tree_setup_margin 10
+set clock_tree_hold_margin 10
+
+# routing
+set clock_min_routing_layer M4
+# the platform's own share of every layer held back for the detailed router
+set routing_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 5
+set router_threads 8
+# decaps of both flavours fill most of the empty spine in a tenth of the cells that plain fillers take
+set filler_cells {}
+foreach flavour {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# stream
+set layout_tech $platform/KLayout/asap7.lyt
+set cell_layouts [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]
