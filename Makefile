@@ -260,7 +260,8 @@ flat-timing: $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,FF)
 	@$(foreach run,$(FLAT_RUNS),$(call flat_session,$(run));)
 	@$(call close_report,$(FLAT)/report.txt,$(words $(FLAT_RUNS)))
 
-FIGURES_ENV = REPORT=$(FLAT)/figures.txt SDC_FILE=sdc/mlsd.func.sdc SIGNOFF_DIR=$(BUILD)/signoff \
+FIGURES_SIGNOFF = $(BUILD)/signoff
+FIGURES_ENV = REPORT=$(FLAT)/figures.txt SDC_FILE=sdc/mlsd.func.sdc SIGNOFF_DIR=$(FIGURES_SIGNOFF) \
               TILE_DEF=$(TILE)/final.def TOP_DEF=$(TOP)/final.def
 
 level-figures: $(call TILE_CORNER_LIBS,SS)
