@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=noise"
     ],
     "timescale": "1ns/1ps"
   },

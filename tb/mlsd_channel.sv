@@ -1,0 +1,130 @@
+`timescale 1ns/1ps
+
+package mlsd_channel_pkg;
+
+  localparam int SYMBOLS = 40;
+
+  typedef enum int {
+    BEAT_NORMAL,
+    BEAT_QUIET_END,
+    BEAT_QUIET_START,
+    BEAT_STEER
+  } beat_kind_t;
+
+  class mlsd_channel;
+
+    bit [31:0] state;
+
+    // channel in sixteenths: a, noise colour taps and white noise amplitude
+    int isi;
+    int colour_1;
+    int colour_2;
+    int noise;
+
+    int last_p;
+    int noise_1;
+    int noise_2;
+    int sent_bits[SYMBOLS];
+    int sent_p[SYMBOLS];
+
+    function new(bit [31:0] seed);
+      state = seed ^ 32'h9E3779B9;
+      if (state == 0)
+        state = 32'h1;
+      isi = 8;
+      colour_1 = 0;
+      colour_2 = 0;
+      noise = 0;
+      last_p = 0;
+      noise_1 = 0;
+      noise_2 = 0;
+      void'(next());
+    endfunction
+
+    // xorshift32, so that both simulators draw the same stimulus
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int uniform(int low, int high);
+      bit [31:0] span;
+      span = high - low + 1;
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return uniform(0, 99) < percent;
+    endfunction
+
+    function void configure(int a_sixteenths, int first, int second, int amplitude);
+      isi = a_sixteenths;
+      colour_1 = first;
+      colour_2 = second;
+      noise = amplitude;
+    endfunction
+
+    function int noise_sample();
+      int white;
+      int value;
+      white = 0;
+      if (noise > 0)
+        for (int i = 0; i < 4; i++)
+          white += uniform(-noise, noise);
+      value = ((colour_1 * noise_1 + colour_2 * noise_2) >>> 4) + white;
+      noise_2 = noise_1;
+      noise_1 = value;
+      return value;
+    endfunction
+
+    function logic [279:0] beat(beat_kind_t kind = BEAT_NORMAL);
+      logic [279:0] data;
+      int bits;
+      int g;
+      int p;
+      int y;
+      for (int i = 0; i < SYMBOLS; i++) begin
+        bits = uniform(0, 3);
+        g = bits[1] ? (bits[0] ? 2 : 3) : (bits[0] ? 1 : 0);
+        p = (g - last_p + 4) % 4;
+        y = 16 * (16 * p - 24) + isi * (16 * last_p - 24) + noise_sample();
+        y = (y + 8) >>> 4;
+        if (kind == BEAT_STEER) begin
+          p = 0;
+          y = (16 * -24 + isi * (i == 0 ? 8 : -24) + 8) >>> 4;
+        end
+        if (kind == BEAT_QUIET_END && i >= SYMBOLS - 4 && i < SYMBOLS - 1) begin
+          p = 1;
+          y = (16 * -8 + isi * (16 * last_p - 24) + 8) >>> 4;
+        end
+        if (kind == BEAT_QUIET_END && i == SYMBOLS - 1)
+          y = (isi * -8 + 8) >>> 4;
+        if (kind == BEAT_QUIET_START && i < 4)
+          y = 0;
+        if (y > 63)
+          y = 63;
+        if (y < -64)
+          y = -64;
+        data[7 * i +: 7] = y[6:0];
+        sent_bits[i] = bits;
+        sent_p[i] = p;
+        last_p = p;
+      end
+      return data;
+    endfunction
+
+    function logic [279:0] junk();
+      logic [279:0] data;
+      bit [31:0] word;
+      for (int i = 0; i < 8; i++)
+        data[32 * i +: 32] = next();
+      word = next();
+      data[279:256] = word[23:0];
+      return data;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1201 @@
+`timescale 1ns/1ps
+
+module mlsd_tb;
+  import mlsd_model_pkg::*;
+  import mlsd_channel_pkg::*;
+
+  typedef enum int {
+    TRAFFIC_OFF,
+    TRAFFIC_FULL,
+    TRAFFIC_NOMINAL,
+    TRAFFIC_GAPS,
+    TRAFFIC_EVERY,
+    TRAFFIC_SCRIPT
+  } traffic_t;
+
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [1:0] trans;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic resp;
+    int waits;
+    bit done;
+  } transfer_t;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+  localparam logic [2:0] WORD = 3'd2;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic fab_clk;
+  logic fab_rst_n;
+  logic [279:0] eq_data;
+  logic eq_valid;
+  logic [79:0] fec_data;
+  logic fec_valid;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [2:0] hburst;
+  logic [3:0] hprot;
+  logic [31:0] hwdata;
+  logic hready;
+  logic hreadyout;
+  logic hresp;
+  logic [31:0] hrdata;
+  logic scan_en;
+  logic test_mode;
+  logic [34:0] scan_in;
+  logic [34:0] scan_out;
+
+  // another slave's wait states pull hready low
+  logic other_wait;
+  assign hready = other_wait ? 1'b0 : hreadyout;
+
+  mlsd dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .eq_data(eq_data),
+    .eq_valid(eq_valid),
+    .fec_data(fec_data),
+    .fec_valid(fec_valid),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real fab_period_ns;
+  real fab_offset_ns;
+  real watchdog_ns;
+
+  mlsd_model model;
+  mlsd_channel channel;
+  mlsd_channel junk;
+
+  // output checking
+  longint cycle;
+  longint check_from;
+  longint compared_through;
+  longint accept_cycle;
+  logic actual_valid[longint];
+  logic [79:0] actual_data[longint];
+  slot_t override_slot[longint];
+  bit override_loose[longint];
+  int failures;
+  longint beat_cycles[$];
+  longint output_cycles[$];
+
+  // traffic
+  traffic_t traffic;
+  traffic_t traffic_after;
+  longint traffic_cycle;
+  bit script_beat[$];
+  beat_kind_t script_kind[$];
+  int run_left;
+  int gap_left;
+  longint recent_beats[$];
+
+  // write handed to the model once APPLIED is read
+  bit write_pending;
+  longint write_issue_cycle;
+  longint write_issue_beats;
+  logic [31:0] last_applied;
+
+  // bus master and monitor
+  transfer_t bus[$];
+  int max_waits;
+  bit monitor_data;
+  bit monitor_read;
+  bit monitor_error;
+
+  task automatic fail(string message);
+    failures++;
+    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
+    $error("%s", message);
+    if (failures >= 10) begin
+      $display("BENCH FAIL stopping after %0d failures", failures);
+      $finish;
+    end
+  endtask
+
+  // clocks
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 0;
+    #(period_ns);
+    forever begin
+      #(period_ns / 2);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    fab_period_ns = 2.5;
+    fab_offset_ns = 0.37;
+    if ($test$plusargs("test=registers"))
+      fab_period_ns = 2.51;
+    fab_clk = 0;
+    #(fab_period_ns / 2 + fab_offset_ns);
+    forever begin
+      fab_clk = 1;
+      #(fab_period_ns / 2);
+      fab_clk = 0;
+      #(fab_period_ns / 2);
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle = cycle + 1;
+
+  // core side: outputs, model, next beat
+  always @(negedge core_clk)
+    core_tick();
+
+  task automatic core_tick();
+    logic [279:0] data;
+    beat_kind_t kind;
+    longint limit;
+    if (cycle >= check_from) begin
+      actual_valid[cycle] = fec_valid;
+      actual_data[cycle] = fec_data;
+      if (fec_valid === 1'b1)
+        output_cycles.push_back(cycle);
+    end
+    model.update(cycle, write_pending ? write_issue_cycle - 1 : cycle);
+    limit = model.resolved_through();
+    if (cycle >= check_from)
+      compare_through(limit < cycle ? limit : cycle);
+    if (next_traffic(kind)) begin
+      data = channel.beat(kind);
+      eq_valid = 1;
+      eq_data = data;
+      if (cycle + 1 >= accept_cycle) begin
+        model.push_beat(cycle + 1, data);
+        beat_cycles.push_back(cycle + 1);
+      end
+    end
+    else begin
+      eq_valid = 0;
+      eq_data = junk.junk();
+    end
+  endtask
+
+  function automatic longint beat_at(longint slot_cycle);
+    for (int n = model.cycle_of.size() - 1; n >= 0; n--)
+      if (model.cycle_of[n] == slot_cycle - LATENCY)
+        return n;
+    return -1;
+  endfunction
+
+  task automatic compare_cycle(longint k);
+    slot_t expected;
+    logic valid;
+    logic [79:0] data;
+    bit ok;
+    if (!actual_valid.exists(k)) begin
+      fail($sformatf("no output sample for cycle %0d", k));
+      return;
+    end
+    valid = actual_valid[k];
+    data = actual_data[k];
+    if (override_slot.exists(k)) begin
+      expected = override_slot[k];
+      ok = valid === expected.valid && data === expected.data;
+      if (override_loose[k] && valid === 1'b0 && data === '0)
+        ok = 1;
+    end
+    else begin
+      expected = model.slot(k);
+      ok = valid === expected.valid && data === expected.data;
+    end
+    if (!ok)
+      fail($sformatf("output cycle %0d (beat %0d): fec_valid %b expected %b, fec_data %h expected %h", k, beat_at(k), valid, expected.valid, data, expected.data));
+    actual_valid.delete(k);
+    actual_data.delete(k);
+  endtask
+
+  task automatic compare_through(longint limit);
+    while (compared_through < limit) begin
+      compared_through++;
+      compare_cycle(compared_through);
+    end
+  endtask
+
+  // traffic patterns
+  function automatic int recent_count(longint c);
+    while (recent_beats.size() > 0 && recent_beats[0] < c - 64)
+      void'(recent_beats.pop_front());
+    return recent_beats.size();
+  endfunction
+
+  function automatic bit gaps_step(longint c);
+    int draw;
+    if (gap_left > 0) begin
+      gap_left--;
+      return 0;
+    end
+    if (recent_count(c) >= 64)
+      return 0;
+    run_left--;
+    if (run_left <= 0) begin
+      draw = channel.uniform(0, 99);
+      if (draw < 20)
+        run_left = channel.uniform(1, 4);
+      else if (draw < 70)
+        run_left = channel.uniform(5, 64);
+      else
+        run_left = channel.uniform(65, 250);
+      draw = channel.uniform(0, 99);
+      if (draw < 45)
+        gap_left = 1;
+      else if (draw < 75)
+        gap_left = channel.uniform(2, 8);
+      else if (draw < 90)
+        gap_left = channel.uniform(9, 40);
+      else if (draw < 95)
+        gap_left = channel.uniform(41, 50);
+      else
+        gap_left = 51;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit next_traffic(output beat_kind_t kind);
+    bit beat;
+    kind = BEAT_NORMAL;
+    if (traffic == TRAFFIC_SCRIPT && script_beat.size() == 0) begin
+      traffic = traffic_after;
+      traffic_cycle = 0;
+    end
+    case (traffic)
+      TRAFFIC_FULL: beat = traffic_cycle % 65 != 64;
+      TRAFFIC_NOMINAL: beat = (traffic_cycle * 425) % 512 < 425;
+      TRAFFIC_GAPS: beat = gaps_step(cycle + 1);
+      TRAFFIC_EVERY: beat = 1;
+      TRAFFIC_SCRIPT: begin
+        beat = script_beat.pop_front();
+        kind = script_kind.pop_front();
+      end
+      default: beat = 0;
+    endcase
+    traffic_cycle++;
+    if (beat)
+      recent_beats.push_back(cycle + 1);
+    return beat;
+  endfunction
+
+  task automatic set_traffic(traffic_t mode);
+    traffic = mode;
+    traffic_cycle = 0;
+    run_left = 0;
+    gap_left = 0;
+  endtask
+
+  task automatic script_add(int beats, beat_kind_t kind = BEAT_NORMAL);
+    for (int i = 0; i < beats; i++) begin
+      script_beat.push_back(1);
+      script_kind.push_back(kind);
+    end
+  endtask
+
+  task automatic script_idle(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      script_beat.push_back(0);
+      script_kind.push_back(BEAT_NORMAL);
+    end
+  endtask
+
+  // core-side waits, a quarter period after the edge
+  task automatic core_sync();
+    @(posedge core_clk);
+    #(period_ns / 4);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n)
+      core_sync();
+  endtask
+
+  task automatic wait_until_cycle(longint c);
+    while (cycle < c)
+      core_sync();
+  endtask
+
+  task automatic wait_beats(longint n);
+    while (model.beat_count() < n)
+      core_sync();
+  endtask
+
+  function automatic longint beats_through(longint c);
+    for (int n = model.cycle_of.size() - 1; n >= 0; n--)
+      if (model.cycle_of[n] <= c)
+        return n + 1;
+    return 0;
+  endfunction
+
+  // core resets
+  task automatic core_reset_fall();
+    longint fall;
+    fall = cycle;
+    model.update(cycle, write_pending ? write_issue_cycle - 1 : cycle);
+    if (model.resolved_through() < fall + 2)
+      fail("model not resolved at the core reset");
+    compare_through(fall - 1);
+    for (longint k = fall; k <= fall + 2; k++) begin
+      override_slot[k] = model.slot(k);
+      override_loose[k] = k > fall;
+    end
+    model.reset();
+    accept_cycle = NEVER;
+    core_rst_n = 0;
+  endtask
+
+  task automatic core_reset_rise();
+    core_rst_n = 1;
+    accept_cycle = cycle + 5;
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    if (write_pending)
+      fail("core reset with a write in flight");
+    core_sync();
+    core_reset_fall();
+    if (low_cycles == 0) begin
+      #(period_ns * 0.45);
+      core_reset_rise();
+    end
+    else begin
+      wait_cycles(low_cycles);
+      core_reset_rise();
+    end
+  endtask
+
+  // bus master; called at a falling fab_clk edge unless aligned
+  function automatic transfer_t transfer(bit write, logic [11:0] address, logic [31:0] wdata = '0, logic [2:0] size = WORD, logic [1:0] trans = NONSEQ);
+    transfer_t t;
+    t.write = write;
+    t.address = address;
+    t.wdata = wdata;
+    t.size = size;
+    t.trans = trans;
+    t.rdata = 'x;
+    t.resp = 'x;
+    t.waits = 0;
+    t.done = 0;
+    return t;
+  endfunction
+
+  function automatic bit core_write_transfer(transfer_t t);
+    return t.write && t.trans[1] && t.size == WORD && (t.address == REG_CTRL || t.address == REG_COEF || t.address == REG_STEP);
+  endfunction
+
+  task automatic drive_address(int index);
+    logic [31:0] word;
+    word = junk.next();
+    hburst = word[2:0];
+    hprot = word[6:3];
+    if (index < 0) begin
+      hsel = word[7];
+      htrans = IDLE;
+      haddr = word[19:8];
+      hwrite = word[20];
+      hsize = word[23:21];
+      return;
+    end
+    hsel = 1;
+    htrans = bus[index].trans;
+    haddr = bus[index].address;
+    hwrite = bus[index].write;
+    hsize = bus[index].size;
+    if (core_write_transfer(bus[index]) && !write_pending) begin
+      write_pending = 1;
+      write_issue_cycle = cycle;
+      write_issue_beats = beats_through(cycle);
+    end
+  endtask
+
+  task automatic ahb_run(bit aligned = 0);
+    int address_index;
+    int data_index;
+    bit ready;
+    address_index = 0;
+    data_index = -1;
+    if (!aligned)
+      @(negedge fab_clk);
+    while (1) begin
+      if (fab_rst_n !== 1'b1)
+        break;
+      drive_address(address_index < bus.size() ? address_index : -1);
+      hwdata = data_index >= 0 && bus[data_index].write ? bus[data_index].wdata : junk.next();
+      #(fab_period_ns / 2 - 0.1);
+      ready = hready === 1'b1;
+      if (data_index >= 0) begin
+        if (ready) begin
+          bus[data_index].rdata = hrdata;
+          bus[data_index].resp = hresp;
+          bus[data_index].done = 1;
+        end
+        else begin
+          bus[data_index].waits++;
+          if (bus[data_index].waits > max_waits) begin
+            fail($sformatf("transfer to 0x%03h held over %0d wait states", bus[data_index].address, max_waits));
+            break;
+          end
+        end
+      end
+      @(negedge fab_clk);
+      if (ready) begin
+        data_index = address_index < bus.size() ? address_index : -1;
+        if (address_index < bus.size())
+          address_index++;
+      end
+      if (data_index < 0 && address_index >= bus.size())
+        break;
+    end
+    drive_address(-1);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, output logic resp, input bit aligned = 0);
+    bus = {transfer(0, address)};
+    ahb_run(aligned);
+    data = bus[0].rdata;
+    resp = bus[0].resp;
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, output logic resp, input bit aligned = 0);
+    bus = {transfer(1, address, data)};
+    ahb_run(aligned);
+    resp = bus[0].resp;
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what, input bit aligned = 0);
+    logic [31:0] data;
+    logic resp;
+    ahb_read(address, data, resp, aligned);
+    if (resp !== 1'b0 || data !== expected)
+      fail($sformatf("%s: read 0x%03h gave %h resp %b, expected %h OKAY", what, address, data, resp, expected));
+  endtask
+
+  task automatic expect_model_read(logic [11:0] address, string what, input bit aligned = 0);
+    model.update(cycle, cycle);
+    expect_read(address, model.register_value(address), what, aligned);
+  endtask
+
+  // the write, then APPLIED, handed to the model
+  task automatic core_write(logic [11:0] address, logic [31:0] data, input bit aligned = 0);
+    logic resp;
+    ahb_write(address, data, resp, aligned);
+    if (resp !== 1'b0)
+      fail($sformatf("write 0x%03h = %h gave resp %b", address, data, resp));
+    hand_over(address, data);
+  endtask
+
+  task automatic hand_over(logic [11:0] address, logic [31:0] data);
+    logic resp;
+    logic [31:0] applied;
+    ahb_read(REG_APPLIED, applied, resp);
+    if (resp !== 1'b0 || $isunknown(applied))
+      fail($sformatf("APPLIED read gave %h resp %b", applied, resp));
+    else if (applied < write_issue_beats || applied > model.beat_count())
+      fail($sformatf("APPLIED %0d outside beats %0d to %0d of the write", applied, write_issue_beats, model.beat_count()));
+    model.push_write(address, data, applied);
+    last_applied = applied;
+    write_pending = 0;
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, string what, input logic [2:0] size = WORD);
+    bus = {transfer(write, address, junk.next(), size)};
+    ahb_run();
+    if (bus[0].resp !== 1'b1 || bus[0].waits != 1)
+      fail($sformatf("%s: 0x%03h size %0d gave resp %b after %0d wait states, expected the two-cycle ERROR", what, address, size, bus[0].resp, bus[0].waits));
+  endtask
+
+  task automatic expect_quick(bit write, logic [11:0] address, logic [31:0] expected, string what);
+    bus = {transfer(write, address, junk.next())};
+    ahb_run();
+    if (bus[0].resp !== 1'b0 || bus[0].waits != 0 || (!write && bus[0].rdata !== expected))
+      fail($sformatf("%s: 0x%03h gave %h resp %b after %0d wait states, expected %h OKAY at once", what, address, bus[0].rdata, bus[0].resp, bus[0].waits, expected));
+  endtask
+
+  // beat count, allowing for the copy age
+  task automatic expect_beats_recent(string what);
+    logic [31:0] data;
+    logic resp;
+    longint low;
+    longint high;
+    low = beats_through(cycle - 48);
+    ahb_read(REG_BEATS, data, resp);
+    high = model.beat_count();
+    if (resp !== 1'b0 || $isunknown(data) || data < low || data > high)
+      fail($sformatf("%s: BEATS %0d resp %b, expected %0d to %0d", what, data, resp, low, high));
+  endtask
+
+  task automatic fabric_reset_low(int cycles);
+    @(negedge fab_clk);
+    fab_rst_n = 0;
+    drive_address(-1);
+    repeat (cycles)
+      @(negedge fab_clk);
+    fab_rst_n = 1;
+  endtask
+
+  // bus monitor, just before each rising fab_clk edge
+  always @(negedge fab_clk) begin
+    #(fab_period_ns / 2 - 0.1);
+    bus_monitor();
+  end
+
+  task automatic bus_monitor();
+    if (fab_rst_n !== 1'b1) begin
+      monitor_data = 0;
+      monitor_error = 0;
+      return;
+    end
+    if ($isunknown({hreadyout, hresp, hrdata})) begin
+      fail($sformatf("unknown bus outputs hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
+      return;
+    end
+    if (monitor_data) begin
+      if (hresp && !hreadyout) begin
+        if (monitor_error)
+          fail("ERROR first cycle repeated");
+        monitor_error = 1;
+      end
+      else if (hresp && hreadyout) begin
+        if (!monitor_error)
+          fail("ERROR without its first cycle");
+      end
+      else if (monitor_error)
+        fail("ERROR second cycle missing");
+      if (hrdata != 0 && !(hreadyout && !hresp && monitor_read))
+        fail($sformatf("hrdata %h outside the last cycle of an OKAY read", hrdata));
+    end
+    else if (!hreadyout || hresp || hrdata != 0)
+      fail($sformatf("idle bus outputs hreadyout %b hresp %b hrdata %h", hreadyout, hresp, hrdata));
+    if (hready === 1'b1) begin
+      monitor_data = hsel === 1'b1 && htrans[1] === 1'b1;
+      monitor_read = hwrite !== 1'b1;
+      monitor_error = 0;
+    end
+  endtask
+
+  // start and end of a run
+  task automatic start_run();
+    repeat (6)
+      @(negedge fab_clk);
+    fab_rst_n = 1;
+    wait_until_cycle(12);
+    check_from = cycle;
+    compared_through = cycle - 1;
+    core_reset_rise();
+    wait_cycles(24);
+  endtask
+
+  task automatic finish_run();
+    longint last;
+    set_traffic(TRAFFIC_OFF);
+    last = beat_cycles.size() > 0 ? beat_cycles[beat_cycles.size() - 1] : cycle;
+    wait_until_cycle(last + LATENCY + 64);
+    if (write_pending)
+      fail("write still in flight at the end");
+    model.update(cycle, cycle);
+    if (compared_through < last + LATENCY)
+      fail($sformatf("outputs compared only through cycle %0d", compared_through));
+    expect_model_read(REG_BEATS, "final BEATS");
+    expect_model_read(REG_DROPS, "final DROPS");
+    expect_model_read(REG_LATE, "final LATE");
+    $display("run %s: %0d beats, %0d windows, %0d drops, %0d late, %0d adapted, %0d cancelled, %0d and %0d saturating steps, %0d cycles",
+             test_name, model.beat_count(), model.windows_out, model.drops, model.late, model.adapted_windows, model.cancellations, model.saturations, model.tap_saturations, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  endtask
+
+  function automatic logic [31:0] coef(int a, int p1, int p2);
+    logic [31:0] value;
+    value = '0;
+    value[3:0] = a;
+    value[13:8] = p1;
+    value[21:16] = p2;
+    return value;
+  endfunction
+
+  // runs
+  task automatic test_workload();
+    int frames;
+    longint first;
+    longint count;
+    longint largest;
+    longint smallest;
+    longint latency;
+    real symbols;
+    channel.configure(9, 10, 0, 48);
+    core_write(REG_COEF, coef(9, 20, 0));
+    frames = 24;
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(frames * 65 + 30);
+    set_traffic(TRAFFIC_OFF);
+    wait_until_cycle(beat_cycles[beat_cycles.size() - 1] + LATENCY + 4);
+
+    // figures from the outputs
+    first = beat_cycles[0] + LATENCY;
+    count = 0;
+    foreach (output_cycles[i])
+      if (output_cycles[i] >= first && output_cycles[i] < first + frames * 65)
+        count++;
+    symbols = 40.0 * count / (frames * 65);
+    largest = 0;
+    smallest = NEVER;
+    for (int i = 0; i < beat_cycles.size() && i < output_cycles.size(); i++) begin
+      latency = output_cycles[i] - beat_cycles[i];
+      if (latency > largest)
+        largest = latency;
+      if (latency < smallest)
+        smallest = latency;
+    end
+    $display("FIGURE symbols_per_cycle %0.4f", symbols);
+    $display("FIGURE dropped_windows %0d", beat_cycles.size() - output_cycles.size());
+    $display("FIGURE latency_cycles %0d", largest);
+    $display("FIGURE latency_spread_cycles %0d", largest - smallest);
+    $display("FIGURE window_symbols %0d", WINDOW_SYMBOLS);
+    if (beat_cycles.size() != output_cycles.size())
+      fail($sformatf("%0d beats gave %0d windows", beat_cycles.size(), output_cycles.size()));
+    if (largest != LATENCY || smallest != LATENCY)
+      fail($sformatf("latency %0d to %0d cycles", smallest, largest));
+  endtask
+
+  task automatic test_nominal();
+    channel.configure(7, 12, -4, 56);
+    core_write(REG_COEF, coef(7, 24, -8));
+    core_sync();
+    set_traffic(TRAFFIC_NOMINAL);
+    wait_cycles(1100);
+  endtask
+
+  task automatic test_gaps();
+    channel.configure(11, 8, 0, 64);
+    core_write(REG_COEF, coef(11, 16, 0));
+    core_sync();
+    set_traffic(TRAFFIC_GAPS);
+    wait_cycles(1600);
+  endtask
+
+  task automatic test_late_tail();
+    int gaps[6] = '{51, 52, 51, 100, 60, 51};
+    channel.configure(8, 0, 0, 8);
+    core_write(REG_COEF, coef(8, 0, 0));
+    core_sync();
+
+    // a dropped window takes no tail, so a late beat after it counts nothing
+    script_add(65);
+    script_idle(60);
+    foreach (gaps[i]) begin
+      script_add(30);
+      script_add(1, BEAT_QUIET_END);
+      script_idle(gaps[i]);
+      script_add(1, BEAT_STEER);
+    end
+    script_add(20);
+    traffic_after = TRAFFIC_OFF;
+    set_traffic(TRAFFIC_SCRIPT);
+    while (script_beat.size() > 0)
+      core_sync();
+    wait_cycles(100);
+    model.update(cycle, cycle);
+    if (model.late != 3)
+      fail($sformatf("late tail stimulus gave %0d late tails, planned 3", model.late));
+    expect_model_read(REG_LATE, "LATE after the gaps");
+  endtask
+
+  task automatic test_overrun();
+    channel.configure(8, 0, 0, 16);
+    core_write(REG_COEF, coef(8, 0, 0));
+    wait_until_cycle(cycle + 80);
+
+    // beat 64 one cycle early, then beats 65 to 128 back to back
+    core_sync();
+    script_add(63);
+    script_add(1, BEAT_QUIET_END);
+    script_add(1, BEAT_STEER);
+    script_add(1, BEAT_QUIET_START);
+    script_add(63);
+    script_idle(1);
+    traffic_after = TRAFFIC_FULL;
+    set_traffic(TRAFFIC_SCRIPT);
+    while (script_beat.size() > 0)
+      core_sync();
+    wait_cycles(200);
+    model.update(cycle, cycle);
+    if (model.drops != 1 || model.started_of[64] || !model.started_of[63] || !model.started_of[65])
+      fail($sformatf("early beat stimulus gave %0d drops", model.drops));
+    wait_cycles(40);
+    expect_model_read(REG_DROPS, "DROPS after the early beat");
+
+    // sustained overrun
+    channel.configure(8, 0, 0, 48);
+    core_sync();
+    set_traffic(TRAFFIC_EVERY);
+    wait_cycles(300);
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(150);
+    set_traffic(TRAFFIC_OFF);
+    wait_cycles(60);
+    expect_model_read(REG_DROPS, "DROPS after the overrun");
+  endtask
+
+  task automatic test_adapt();
+    channel.configure(18, 20, -6, 16);
+    core_write(REG_STEP, 32'h00FF00FF);
+    core_write(REG_COEF, coef(15, 30, -32));
+    core_write(REG_CTRL, 32'h00000071);
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+
+    // each result in effect from 128 beats after its window
+    for (int k = 1; k <= 4; k++) begin
+      wait_beats(k * 128 + 64);
+      expect_model_read(REG_COEF, $sformatf("COEF after the result of window %0d", (k - 1) * 128));
+    end
+    wait_beats(5 * 128 - 40);
+
+    // K = 8 selects every second window of the K = 7 grid
+    core_write(REG_CTRL, 32'h00000081);
+    wait_beats(7 * 128 + 64);
+    expect_model_read(REG_COEF, "COEF after the result of window 768");
+    set_traffic(TRAFFIC_OFF);
+    wait_cycles(140);
+    model.update(cycle, cycle);
+    $display("adapt: %0d adapted windows, %0d and %0d saturating steps of a and the taps, COEF %h", model.adapted_windows, model.saturations, model.tap_saturations, model.register_value(REG_COEF));
+    if (model.adapted_windows < 6 || model.adaptations[model.adaptations.size() - 1].beat != 768 || model.saturations == 0 || model.tap_saturations == 0)
+      fail("adaptation stimulus saturated no coefficient or adapted too few windows");
+    if (model.register_value(REG_COEF) == coef(15, 30, -32))
+      fail("adaptation left the coefficients unchanged");
+    expect_model_read(REG_COEF, "COEF after adaptation");
+    expect_read(REG_CTRL, 32'h00000081, "CTRL after adaptation");
+  endtask
+
+  task automatic test_noise();
+    channel.configure(13, 12, -3, 80);
+    core_write(REG_COEF, coef(13, 22, -5));
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(1500);
+    core_write(REG_COEF, coef(5, 10, 3));
+    wait_cycles(1500);
+  endtask
+
+  task automatic test_registers();
+    longint selected;
+    channel.configure(9, 12, 0, 48);
+    core_write(REG_COEF, coef(8, 20, 0));
+    core_write(REG_STEP, 32'h00200040);
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+
+    // writes in mid-traffic
+    wait_beats(30);
+    core_write(REG_COEF, coef(7, 24, -3));
+    expect_model_read(REG_COEF, "COEF after a write");
+    core_write(REG_CTRL, 32'h00000031);
+    expect_read(REG_CTRL, 32'h00000071, "adapt_shift 3 reads 7");
+    expect_read(REG_APPLIED, last_applied, "APPLIED after CTRL");
+
+    // step write during the run of the first adapted window
+    selected = ((last_applied + 127) / 128) * 128;
+    wait_beats(selected + 1);
+    wait_until_cycle(model.cycle_of[selected] + LATENCY + 10);
+    core_write(REG_STEP, 32'h00FF00FF);
+    expect_read(REG_STEP, 32'h00FF00FF, "STEP after a write");
+    $display("registers: window %0d adapted, STEP applied at beat %0d", selected, last_applied);
+
+    // coefficient write during the next run cancels it
+    wait_beats(selected + 128 + 48);
+    expect_model_read(REG_COEF, "COEF after the result of the first adapted window");
+    wait_until_cycle(model.cycle_of[selected + 128] + LATENCY + 10);
+    core_write(REG_COEF, coef(9, 18, -2));
+    $display("registers: window %0d adapted, COEF applied at beat %0d", selected + 128, last_applied);
+    wait_beats(selected + 2 * 128 + 40);
+    set_traffic(TRAFFIC_OFF);
+    wait_cycles(120);
+    model.update(cycle, cycle);
+    if (model.cancellations != 1 || model.adapted_windows < 3)
+      fail($sformatf("register stimulus gave %0d cancelled of %0d adapted windows", model.cancellations, model.adapted_windows));
+
+    // every register
+    expect_read(REG_ID, ID_VALUE, "ID");
+    expect_model_read(REG_CTRL, "CTRL");
+    expect_model_read(REG_COEF, "COEF");
+    expect_model_read(REG_STEP, "STEP");
+    expect_read(REG_APPLIED, last_applied, "APPLIED");
+    expect_model_read(REG_BEATS, "BEATS");
+    expect_model_read(REG_DROPS, "DROPS");
+    expect_model_read(REG_LATE, "LATE");
+    core_write(REG_CTRL, 32'h000000F0);
+    expect_read(REG_CTRL, 32'h000000F0, "adapt_shift 15");
+    core_write(REG_CTRL, 32'hFFFFFF01);
+    expect_read(REG_CTRL, 32'h00000071, "CTRL reserved bits and adapt_shift 0");
+    core_write(REG_STEP, 32'hFFFFFFFF);
+    expect_read(REG_STEP, 32'h00FF00FF, "STEP reserved bits");
+    core_write(REG_COEF, 32'hFFFFFFFF);
+    expect_read(REG_COEF, 32'h003F3F0F, "COEF reserved bits");
+    core_write(REG_COEF, coef(8, 20, 0));
+    core_write(REG_CTRL, 32'h00000070);
+    core_sync();
+    set_traffic(TRAFFIC_NOMINAL);
+    wait_cycles(150);
+  endtask
+
+  task automatic expect_defaults(string what);
+    expect_read(REG_CTRL, CTRL_RESET, what);
+    expect_read(REG_COEF, COEF_RESET, what);
+    expect_read(REG_STEP, STEP_RESET, what);
+    expect_read(REG_APPLIED, 32'h0, what);
+    expect_read(REG_DROPS, 32'h0, what);
+    expect_read(REG_LATE, 32'h0, what);
+    expect_beats_recent(what);
+  endtask
+
+  task automatic test_core_reset();
+    logic resp;
+    logic [31:0] data;
+    channel.configure(9, 10, 0, 48);
+    core_write(REG_COEF, coef(9, 19, 0));
+    core_write(REG_CTRL, 32'h000000A0);
+    core_write(REG_STEP, 32'h00300030);
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(150);
+
+    // long reset in mid-traffic, a write waiting as it starts
+    fork
+      begin
+        bus = {transfer(1, REG_COEF, coef(3, 5, 7))};
+        ahb_run();
+      end
+      begin
+        wait (write_pending);
+        core_sync();
+        core_reset_fall();
+      end
+    join
+    $display("core_reset: write waiting at the reset ended with resp %b", bus[0].resp);
+    write_pending = 0;
+    wait_cycles(20);
+    ahb_read(REG_CTRL, data, resp);
+    if (resp !== 1'b1)
+      fail($sformatf("CTRL read in core reset gave resp %b", resp));
+    ahb_write(REG_COEF, coef(4, 4, 4), resp);
+    if (resp !== 1'b1)
+      fail($sformatf("COEF write in core reset gave resp %b", resp));
+    write_pending = 0;
+    ahb_read(REG_BEATS, data, resp);
+    if (resp !== 1'b1)
+      fail($sformatf("BEATS read in core reset gave resp %b", resp));
+    expect_quick(0, REG_ID, ID_VALUE, "ID in core reset");
+    wait_cycles(20);
+    core_sync();
+    core_reset_rise();
+    wait_cycles(24);
+    expect_defaults("registers after a core reset");
+    core_write(REG_COEF, coef(9, 19, 0));
+    wait_cycles(150);
+
+    // one cycle, then a pulse inside one cycle
+    core_reset(1);
+    wait_cycles(24);
+    expect_defaults("registers after a one-cycle reset");
+    core_write(REG_COEF, coef(9, 19, 0));
+    wait_cycles(120);
+    core_reset(0);
+    wait_cycles(24);
+    expect_read(REG_COEF, COEF_RESET, "COEF after a short pulse");
+    core_write(REG_COEF, coef(9, 19, 0));
+    wait_cycles(120);
+
+    // every engine idle, then beats at the fourth and fifth edges
+    set_traffic(TRAFFIC_OFF);
+    wait_cycles(100);
+    core_reset(6);
+    script_idle(3);
+    script_add(2);
+    script_idle(1);
+    traffic_after = TRAFFIC_FULL;
+    set_traffic(TRAFFIC_SCRIPT);
+    wait_cycles(24);
+    core_write(REG_COEF, coef(9, 19, 0));
+    wait_cycles(200);
+  endtask
+
+  task automatic test_fabric_reset();
+    logic resp;
+    logic [31:0] data;
+    logic [31:0] previous_applied;
+    channel.configure(9, 10, -2, 48);
+    core_write(REG_COEF, coef(9, 19, -5));
+    core_write(REG_CTRL, 32'h00000090);
+    core_write(REG_STEP, 32'h00300050);
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(100);
+
+    // read in the first cycle after the reset
+    fabric_reset_low(4);
+    expect_model_read(REG_COEF, "COEF in the first cycle after a fabric reset", 1);
+    expect_read(REG_CTRL, 32'h00000090, "CTRL after a fabric reset");
+    expect_read(REG_STEP, 32'h00300050, "STEP after a fabric reset");
+    expect_read(REG_APPLIED, last_applied, "APPLIED after a fabric reset");
+    wait_cycles(100);
+
+    // write in the first cycle after the reset
+    fabric_reset_low(4);
+    core_write(REG_COEF, coef(5, 15, -3), 1);
+    expect_model_read(REG_COEF, "COEF written after a fabric reset");
+    wait_cycles(100);
+
+    // write waiting as the fabric enters reset
+    previous_applied = last_applied;
+    fork
+      begin
+        bus = {transfer(1, REG_COEF, coef(11, 26, -6))};
+        ahb_run();
+      end
+      begin
+        wait (write_pending);
+        @(negedge fab_clk);
+        @(negedge fab_clk);
+        fabric_reset_low(4);
+      end
+    join
+    wait_cycles(100);
+    ahb_read(REG_APPLIED, data, resp);
+    if (resp !== 1'b0 || $isunknown(data))
+      fail($sformatf("APPLIED after the interrupted write gave %h resp %b", data, resp));
+    else if (data != previous_applied) begin
+      $display("fabric_reset: interrupted write applied at beat %0d", data);
+      model.push_write(REG_COEF, coef(11, 26, -6), data);
+      last_applied = data;
+    end
+    else
+      $display("fabric_reset: interrupted write not applied");
+    write_pending = 0;
+    expect_model_read(REG_COEF, "COEF after the interrupted write");
+    wait_cycles(150);
+  endtask
+
+  task automatic test_ahb();
+    logic resp;
+    logic [31:0] data;
+    channel.configure(7, 10, 0, 48);
+    core_write(REG_COEF, coef(7, 21, 0));
+    core_sync();
+    set_traffic(TRAFFIC_NOMINAL);
+
+    // fabric and unmapped registers answer at once
+    expect_quick(0, REG_ID, ID_VALUE, "ID");
+    expect_quick(0, 12'h020, 32'h0, "unmapped read");
+    expect_quick(0, 12'h3F0, 32'h0, "unmapped read");
+    expect_quick(0, 12'hFFC, 32'h0, "unmapped read");
+    expect_quick(1, 12'h024, 32'h0, "unmapped write");
+    expect_quick(1, 12'hFFC, 32'h0, "unmapped write");
+    expect_quick(1, REG_ID, 32'h0, "ID write");
+    expect_quick(1, REG_APPLIED, 32'h0, "APPLIED write");
+    expect_quick(1, REG_BEATS, 32'h0, "BEATS write");
+    expect_quick(1, REG_DROPS, 32'h0, "DROPS write");
+    expect_quick(1, REG_LATE, 32'h0, "LATE write");
+    expect_quick(0, REG_ID, ID_VALUE, "ID after a write");
+    expect_read(REG_APPLIED, last_applied, "APPLIED after a write to it");
+    expect_read(REG_DROPS, 32'h0, "DROPS after a write to it");
+    expect_read(REG_LATE, 32'h0, "LATE after a write to it");
+    expect_model_read(REG_COEF, "COEF after unmapped writes");
+
+    // size and alignment
+    expect_error(0, REG_ID, "byte read", 3'd0);
+    expect_error(0, REG_COEF, "halfword read", 3'd1);
+    expect_error(0, REG_CTRL, "doubleword read", 3'd3);
+    expect_error(1, REG_COEF, "halfword write", 3'd1);
+    expect_error(1, REG_CTRL, "byte write", 3'd0);
+    expect_error(0, 12'h005, "misaligned read");
+    expect_error(0, 12'h00A, "misaligned read");
+    expect_error(1, 12'h009, "misaligned write");
+    expect_error(1, 12'h00F, "misaligned write");
+    expect_error(0, 12'h023, "misaligned unmapped read");
+    expect_model_read(REG_COEF, "COEF after refused writes");
+    expect_model_read(REG_CTRL, "CTRL after refused writes");
+
+    // back to back, with errors and a write inside
+    bus = {transfer(0, REG_ID), transfer(0, REG_CTRL), transfer(0, 12'h006), transfer(0, REG_ID),
+           transfer(1, REG_STEP, 32'h00120034), transfer(0, REG_APPLIED), transfer(0, REG_STEP),
+           transfer(0, 12'h040), transfer(0, REG_ID, 0, 3'd1), transfer(0, REG_COEF)};
+    ahb_run();
+    if (bus[0].rdata !== ID_VALUE || bus[0].resp !== 1'b0 || bus[0].waits != 0)
+      fail("back to back ID read");
+    if (bus[1].rdata !== CTRL_RESET || bus[1].resp !== 1'b0)
+      fail("back to back CTRL read");
+    if (bus[2].resp !== 1'b1 || bus[2].waits != 1)
+      fail("back to back misaligned read");
+    if (bus[3].rdata !== ID_VALUE || bus[3].resp !== 1'b0 || bus[3].waits != 0)
+      fail("back to back ID read after an error");
+    if (bus[4].resp !== 1'b0)
+      fail("back to back STEP write");
+    if (bus[5].resp !== 1'b0 || $isunknown(bus[5].rdata) || bus[5].rdata < write_issue_beats || bus[5].rdata > model.beat_count())
+      fail($sformatf("back to back APPLIED read %h", bus[5].rdata));
+    else begin
+      model.push_write(REG_STEP, 32'h00120034, bus[5].rdata);
+      last_applied = bus[5].rdata;
+    end
+    write_pending = 0;
+    if (bus[6].rdata !== 32'h00120034 || bus[6].resp !== 1'b0)
+      fail($sformatf("back to back STEP read %h", bus[6].rdata));
+    if (bus[7].rdata !== 32'h0 || bus[7].resp !== 1'b0 || bus[7].waits != 0)
+      fail("back to back unmapped read");
+    if (bus[8].resp !== 1'b1 || bus[8].waits != 1)
+      fail("back to back halfword read");
+    model.update(cycle, cycle);
+    if (bus[9].rdata !== model.register_value(REG_COEF) || bus[9].resp !== 1'b0)
+      fail("back to back COEF read");
+
+    // idle and sequential transfer types
+    bus = {transfer(1, REG_CTRL, 32'h00000001, WORD, IDLE), transfer(0, REG_CTRL, 0, WORD, IDLE),
+           transfer(0, REG_ID, 0, WORD, SEQ), transfer(1, REG_COEF, 32'h0000000F, WORD, IDLE)};
+    ahb_run();
+    foreach (bus[i])
+      if (bus[i].resp !== 1'b0 || bus[i].waits != 0)
+        fail($sformatf("idle transfer %0d gave resp %b after %0d wait states", i, bus[i].resp, bus[i].waits));
+    if (bus[2].rdata !== ID_VALUE)
+      fail("sequential ID read");
+    expect_read(REG_CTRL, CTRL_RESET, "CTRL after an idle write");
+    expect_model_read(REG_COEF, "COEF after an idle write");
+
+    // another slave holds hready low over our address phase
+    @(negedge fab_clk);
+    other_wait = 1;
+    bus = {transfer(1, REG_CTRL, 32'h00000050)};
+    drive_address(0);
+    hwdata = 32'h000000F1;
+    repeat (3) begin
+      @(negedge fab_clk);
+      hwdata = 32'h000000F1;
+    end
+    other_wait = 0;
+    ahb_run(1);
+    if (bus[0].resp !== 1'b0)
+      fail("write after another slave's wait states");
+    hand_over(REG_CTRL, 32'h00000050);
+    expect_read(REG_CTRL, 32'h00000070, "CTRL written behind another slave's wait states");
+    @(negedge fab_clk);
+    other_wait = 1;
+    bus = {transfer(0, REG_ID)};
+    drive_address(0);
+    repeat (2)
+      @(negedge fab_clk);
+    other_wait = 0;
+    ahb_run(1);
+    if (bus[0].rdata !== ID_VALUE || bus[0].resp !== 1'b0)
+      fail("read after another slave's wait states");
+    core_write(REG_STEP, STEP_RESET);
+    expect_model_read(REG_STEP, "STEP at the end");
+    wait_cycles(100);
+  endtask
+
+  initial begin
+    failures = 0;
+    cycle = 0;
+    check_from = NEVER;
+    compared_through = 0;
+    accept_cycle = NEVER;
+    write_pending = 0;
+    write_issue_cycle = 0;
+    write_issue_beats = 0;
+    last_applied = 0;
+    monitor_data = 0;
+    monitor_read = 0;
+    monitor_error = 0;
+    max_waits = 400;
+    traffic = TRAFFIC_OFF;
+    traffic_after = TRAFFIC_OFF;
+    traffic_cycle = 0;
+    run_left = 0;
+    gap_left = 0;
+    other_wait = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    model = new();
+    channel = new(seed);
+    junk = new(seed + 1000);
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    eq_valid = 0;
+    eq_data = '0;
+    hsel = 0;
+    haddr = '0;
+    htrans = IDLE;
+    hwrite = 0;
+    hsize = WORD;
+    hburst = '0;
+    hprot = '0;
+    hwdata = '0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    watchdog_ns = 12000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog");
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "nominal": test_nominal();
+      "gaps": test_gaps();
+      "late_tail": test_late_tail();
+      "overrun": test_overrun();
+      "adapt": test_adapt();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "ahb": test_ahb();
+      "noise": test_noise();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
