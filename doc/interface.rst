@@ -77,7 +77,9 @@ CTRL.adapt_shift takes 7 to 15. A write of 0 to 6 stores 7, and reads give
 7. A write to COEF loads the adaptation accumulators (ACC_A = A * 4096,
 ACC_P1 = p1 * 1024, ACC_P2 = p2 * 1024). A read of COEF returns the
 coefficients in effect, that is the top bits of the accumulators, which
-adaptation changes. All registers except ID are core registers.
+adaptation changes. The result of window n is committed in the cycle after
+the input register holds beat n + 127, so a read of COEF between beats
+n + 127 and n + 128 can already show it. All registers except ID are core registers.
 
 Reads of core registers come from shadows in the fabric domain, which the
 core refreshes continuously over the handshake. BEATS, DROPS, LATE and COEF
@@ -110,8 +112,10 @@ The rows are taken in the order of this table from the bottom up, so a wrong
 size always gives ERROR and a core reset takes precedence over the rules for
 read-only registers. The fabric learns of a core reset through a synchronizer.
 It answers ERROR from at most three fab_clk cycles after the core's internal
-reset is asserted until about three core cycles plus the synchronizer delay
-after it is released, so that even the shortest core reset is seen. A
+reset is asserted until at most 16 core_clk cycles after core_rst_n rises
+(12 after the internal reset is released), so that even the shortest core
+reset is seen. Software waits 20 core_clk cycles after releasing the core
+before its first core-register access. A
 core-register access that starts in the first two fab_clk cycles after the
 core enters reset can still complete with OKAY and a value from before the
 reset.
