@@ -456,19 +456,22 @@ pins on its spine edge.
 =======================  ==========================================================
 item                     value and derivation
 =======================  ==========================================================
-tile outline             70.848 x 113.4 um: 41 x 1.728 um wide and 210 x 0.54 um
-                         tall, 1.60 tall to 1 wide
-tile utilization         58% at the floorplan, after the scan-flop swap
+tile cells               4,756 um2 after synthesis and the scan-flop swap
+tile core at 58%         8,200 um2, about 71.6 x 114.5 um at 1.6 tall to 1 wide
+tile outline             72.576 x 114.48 um: 42 x 1.728 um wide and 212 x 0.54 um
+                         tall, 1.58 tall to 1 wide, the nearest to 1.6 on both grids
+tile utilization         57.9% at the floorplan, after the scan swap
 channel                  10.368 um (6 x 1.728 um), under the 12 um limit
-column pitch             81.216 um (47 x 1.728 um), so every copy's pins lie on
+column pitch             82.944 um (48 x 1.728 um), so every copy's pins lie on
                          the top's M3, M5 and M6 tracks
-tile row                 8 x 70.848 + 7 x 10.368 = 639.36 um
-spine                    about 85 um tall, the full width of the die
-die                      about 650 x 325 um
+tile row                 8 x 72.576 + 7 x 10.368 = 653.184 um
+spine                    85.05 um (315 rows of 0.27 um), the full width of the die
+margins                  5.184 um west and east, 6.48 um south and north
+die                      663.552 x 326.97 um, 2.03 to 1
 =======================  ==========================================================
 
-The figures of the first synthesis and placement, which recompute the tile
-outline from the measured cell area, are in the run records (runs/).
+The plan's first outline, 70.848 x 113.4 um, came from the estimate of 26,000
+cells. The outline above is recomputed from the trial synthesis (runs/).
 
 The spine holds, west to east, the input register, the scheduler and the
 launch register, the two sample-bus rank copies at the quarter points (each
