@@ -33,3 +33,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# core reset: released through the cleared pair, and two ordinary flops follow
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_synchronizer.first_n", "u_reset_synchronizer.second_n", "u_reset_synchronizer.delayed_n"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous; it clears the first pair at once and is released through it, and the scan bypass of that pair reaches the third flop"
+
+# handshake levels and the core-up flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.snapshot_acknowledge", "u_ahb_slave.write_request", "u_core_registers.snapshot_request", "u_core_registers.write_acknowledge", "u_core_registers.up_delay[2]"]
+reason = "request and acknowledge levels of the write and snapshot handshakes, and the core-up flag, each through a two-flop synchronizer"
+
+# held words of the two handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.write_data", "u_ahb_slave.write_address"]
+to = ["u_core_registers.captured_data", "u_core_registers.captured_address"]
+reason = "held in the fabric while the write request is high, and captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.snapshot"]
+to = ["u_ahb_slave.shadow"]
+reason = "held in the core while the snapshot request is high, and copied once the synchronized request is seen"
