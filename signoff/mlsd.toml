@@ -60,3 +60,9 @@ scheme = "qualified"
 from = ["u_core_registers.snapshot"]
 to = ["u_ahb_slave.shadow"]
 reason = "held in the core while the snapshot request is high, and copied once the synchronized request is seen"
+
+# AHB-Lite inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hwdata", "htrans[0]"]
+reason = "bursts are taken as single transfers, so SEQ and NONSEQ are alike and only htrans[1] is read; protection is not used; write data bits outside the register fields are ignored"
