@@ -4,7 +4,10 @@ source [file dirname [info script]]/settings.tcl
 set file [open $layout_tech]
 set tech [read $file]
 close $file
-if {![regexp {<lefdef>.*?<dbu>([0-9.]+)</dbu>.*?<layer-map>layer_map\((.*?)\)</layer-map>} $tech -> grid layer_map]} {
+# the map itself holds parentheses, so it is matched to the last one of the reader's settings
+if {![regexp {<lefdef>(.*)</lefdef>} $tech -> lefdef] ||
+    ![regexp {<dbu>([0-9.]+)</dbu>} $lefdef -> grid] ||
+    ![regexp {<layer-map>layer_map\((.*)\)</layer-map>} $lefdef -> layer_map] || $layer_map eq ""} {
     error "gds: no LEF/DEF layer map in $layout_tech"
 }
 

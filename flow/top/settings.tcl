@@ -33,7 +33,7 @@ set south_pin_span 180.0
 # power grid
 set rail_width 0.018
 set strap_width_m7 0.544
-set strap_pitch_m7 10.368
+set strap_pitch_m7 5.184
 set strap_width_m8 1.6
 set strap_pitch_m8 21.6
 set strap_width_m9 1.6
