@@ -80,13 +80,14 @@ include tools/equiv.mk
 # continuous integration: each step runs, the failures are counted
 .PHONY: ci bench-top bench-tile
 CI_STEPS = bench-top bench-tile place-tile equiv-tile early-tile place-top early-top check-floorplan
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+CI_CORES ?= 14
 
 bench-top:
-	signoff run signoff/mlsd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/mlsd.ci
+	signoff run signoff/mlsd.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/mlsd.ci
 
 bench-tile:
-	signoff run signoff/mlsd_tile.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/mlsd_tile.ci
+	signoff run signoff/mlsd_tile.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/mlsd_tile.ci
 
 ci:
 	@passed=0; failed=0; \
@@ -274,3 +275,20 @@ level-figures: $(call TILE_CORNER_LIBS,SS)
 	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS) $(TOP_TILE_LIB)" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_top.log 2>&1 \
 	  || echo "top   figures not read, see $(FLAT)/figures_top.log  fail" >> $(FLAT)/figures.txt
 	@$(call close_report,$(FLAT)/figures.txt,6)
+
+# layout pictures kept in the documents, copied from the build
+.PHONY: pictures
+pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(TOP)/final.png
+	@mkdir -p doc/images
+	cp $(TILE)/place.png doc/images/mlsd_tile_place.png
+	cp $(TILE)/final.png doc/images/mlsd_tile_final.png
+	cp $(TOP)/place.png doc/images/mlsd_place.png
+	cp $(TOP)/final.png doc/images/mlsd_final.png
+
+# the whole sign-off of both levels from a clean build, and the project's own checks
+.PHONY: signoff
+SIGNOFF_CORES ?= 12
+signoff: gds-tile views-tile gds-top
+	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mlsd.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory scan-sim xcheck flat-timing level-figures

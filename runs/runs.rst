@@ -1,0 +1,84 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is setup at the SS
+corner (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, and hold
+at the FF corner where the stage has a clock tree. Placement runs have ideal
+clocks. Overflow is the global router's. Area is the cell area without taps
+and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - T1
+     - mlsd_tile
+     - be66adb
+     - placement
+     - +74.7
+     - 0
+     - not run
+     - trial, 18 edges over by one track
+     - not run
+     - 32,863 synthesized; 37,689 placed without taps
+     - 4,278.5 synthesized; 5,085 placed with taps
+     - ``tile_trial.rst``
+   * - P1
+     - mlsd
+     - be66adb
+     - placement
+     - +95
+     - 0
+     - not run
+     - trial, none
+     - not run
+     - 8,917 own synthesized; 17,245 own placed without taps
+     - 1,345 in the top's units, synthesized
+     - ``top_trial.rst``
+   * - T2
+     - mlsd_tile
+     - a8584cf
+     - routed, layout and timing sign-off
+     - +62.5
+     - 0
+     - +9.1 (FF)
+     - 3 edges over by one track
+     - 0 router violations; decks not run
+     - 37,919 without taps and fill
+     - not recorded
+     - ``tile_routed.rst``
+   * - P2
+     - mlsd
+     - 2d3a647
+     - routed
+     - +132.3
+     - 0
+     - +14.0 (FF)
+     - 627 edges over the derated capacity, all with free tracks
+     - 0 router violations; decks not run
+     - not recorded
+     - not recorded
+     - ``top_routed.rst``
+   * - S1
+     - mlsd_tile
+     - 7bd671e
+     - whole sign-off, SIGNOFF PASS
+     - +62.5
+     - 0
+     - +9.1 (FF)
+     - 3 edges over by one track
+     - 0 router violations; drc passed
+     - 37,919 without taps and fill
+     - 5,170.3
+     - ``tile_signoff.rst``

@@ -1,0 +1,18 @@
+name,figure,value
+mlsd_tile,bench_dropped_windows,0
+mlsd_tile,bench_latency_cycles,75
+mlsd_tile,bench_latency_spread_cycles,0
+mlsd_tile,bench_symbols_per_cycle,39.3846
+mlsd_tile,bench_window_symbols,40
+mlsd_tile,cell_area_um2,5170.29
+mlsd_tile,core_area_um2,8207.78
+mlsd_tile,die_area_um2,8308.5
+mlsd_tile,excepted_endpoints,0
+mlsd_tile,exceptions,2
+mlsd_tile,hold_slack_ns,0.009109
+mlsd_tile,period_ns,1.25
+mlsd_tile,power_mw,13.6992
+mlsd_tile,setup_slack_ns,0.062456
+mlsd_tile,synth_cells,32863
+mlsd_tile,timed_endpoints,26398
+mlsd_tile,wire_length_um,184796
