@@ -84,7 +84,7 @@ $(TOP)/place.odb: $(TOP)/place.sum
 $(TOP)/place.def: $(TOP)/place.odb
 
 $(TOP)/place.png: $(TOP)/place.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.25 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 
 early-top: $(TOP)/place.def
 	signoff run signoff/mlsd.toml --early $(TOP)/place.def
@@ -119,7 +119,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.sum
 	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
 
 $(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ openroad -no_init -exit flow/top/picture.tcl > $(TOP)/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/final_picture.log 2>&1
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
 	$(TOP_ENV) TILE_GDS=$(TILE)/final.gds tclsh flow/top/gds.tcl > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)

@@ -10,4 +10,4 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.4 {*}$hidden $::env(IMAGE)
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$hidden $::env(IMAGE)
