@@ -12,7 +12,8 @@ add_pdn_stripe -grid top -layer M7 -width $strap_width_m7 -pitch $strap_pitch_m7
 add_pdn_stripe -grid top -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 -offset [expr {$strap_pitch_m8 / 4}]
 add_pdn_stripe -grid top -layer M9 -width $strap_width_m9 -pitch $strap_pitch_m9 -offset [expr {$strap_pitch_m9 / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# the stack from the rails to M7 holds V6 too, whose cuts need the wider pitch
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8}
 # vias of the default pitch between M8 and M9 break the spacing rules of the kit
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
