@@ -80,7 +80,7 @@ include tools/equiv.mk
 # continuous integration: each step runs, the failures are counted
 .PHONY: ci bench-top bench-tile
 CI_STEPS = bench-top bench-tile place-tile equiv-tile early-tile place-top early-top check-floorplan
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 
 bench-top:

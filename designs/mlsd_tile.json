@@ -55,7 +55,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=noise"
+      "+test=noise",
+      "+test=ties"
     ],
     "timescale": "1ns/1ps"
   },

@@ -82,3 +82,27 @@ and fill.
      - 37,919 without taps and fill
      - 5,170.3
      - ``tile_signoff.rst``
+   * - S2
+     - mlsd
+     - 660d075
+     - whole sign-off, SIGNOFF PASS (third run)
+     - +164.5
+     - 0
+     - +5.4 (FF)
+     - edges over the derated capacity, all with free tracks
+     - 0 router violations; drc passed
+     - 8,924 own synthesized
+     - 2,794.3 own cells
+     - ``top_signoff.rst``
+   * - F1
+     - both
+     - 660d075
+     - flat timing and level figures
+     - +50.2
+     - 0
+     - +6.4 (FF)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - ``top_signoff.rst``

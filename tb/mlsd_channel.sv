@@ -8,8 +8,12 @@ package mlsd_channel_pkg;
     BEAT_NORMAL,
     BEAT_QUIET_END,
     BEAT_QUIET_START,
-    BEAT_STEER
+    BEAT_STEER,
+    BEAT_HEAD,
+    BEAT_RANDOM_HEAD
   } beat_kind_t;
+
+  localparam int HEAD_SAMPLES = 12;
 
   class mlsd_channel;
 
@@ -27,6 +31,10 @@ package mlsd_channel_pkg;
     int sent_bits[SYMBOLS];
     int sent_p[SYMBOLS];
 
+    // head of the tie beats, whose other samples are zero
+    int head[HEAD_SAMPLES];
+    int head_span;
+
     function new(bit [31:0] seed);
       state = seed ^ 32'h9E3779B9;
       if (state == 0)
@@ -38,6 +46,8 @@ package mlsd_channel_pkg;
       last_p = 0;
       noise_1 = 0;
       noise_2 = 0;
+      head = '{default: 0};
+      head_span = 12;
       void'(next());
     endfunction
 
@@ -85,6 +95,8 @@ package mlsd_channel_pkg;
       int g;
       int p;
       int y;
+      if (kind == BEAT_HEAD || kind == BEAT_RANDOM_HEAD)
+        return tie_beat(kind);
       for (int i = 0; i < SYMBOLS; i++) begin
         bits = uniform(0, 3);
         g = bits[1] ? (bits[0] ? 2 : 3) : (bits[0] ? 1 : 0);
@@ -111,6 +123,17 @@ package mlsd_channel_pkg;
         sent_bits[i] = bits;
         sent_p[i] = p;
         last_p = p;
+      end
+      return data;
+    endfunction
+
+    function logic [279:0] tie_beat(beat_kind_t kind);
+      logic [279:0] data;
+      int y;
+      data = '0;
+      for (int i = 0; i < HEAD_SAMPLES; i++) begin
+        y = kind == BEAT_RANDOM_HEAD ? uniform(-head_span, head_span) : head[i];
+        data[7 * i +: 7] = y[6:0];
       end
       return data;
     endfunction

@@ -775,6 +775,10 @@ module mlsd_tb;
   endtask
 
   task automatic test_adapt();
+    logic [31:0] adapted_coef;
+    longint adapted[$];
+    longint planned[7] = '{0, 128, 256, 384, 512, 768, 1024};
+    bit planned_match;
     channel.configure(18, 20, -6, 16);
     core_write(REG_STEP, 32'h00FF00FF);
     core_write(REG_COEF, coef(15, 30, -32));
@@ -793,16 +797,37 @@ module mlsd_tb;
     core_write(REG_CTRL, 32'h00000081);
     wait_beats(7 * 128 + 64);
     expect_model_read(REG_COEF, "COEF after the result of window 768");
+    adapted_coef = model.register_value(REG_COEF);
+
+    // K = 10 takes window 1024 and skips 1536, which a mask of K = 9 would take
+    core_write(REG_CTRL, 32'h000000A1);
+    if (last_applied > 1024)
+      fail($sformatf("K = 10 applied at beat %0d, after window 1024", last_applied));
+    wait_beats(9 * 128 + 64);
+    expect_model_read(REG_COEF, "COEF after the result of window 1024");
+
+    // coefficients off their limits, so that an update from window 1536 would show
+    core_write(REG_COEF, coef(8, 0, 0));
+    wait_beats(13 * 128 + 64);
+    expect_model_read(REG_COEF, "COEF after window 1536, not adapted");
     set_traffic(TRAFFIC_OFF);
     wait_cycles(140);
     model.update(cycle, cycle);
     $display("adapt: %0d adapted windows, %0d and %0d saturating steps of a and the taps, COEF %h", model.adapted_windows, model.saturations, model.tap_saturations, model.register_value(REG_COEF));
-    if (model.adapted_windows < 6 || model.adaptations[model.adaptations.size() - 1].beat != 768 || model.saturations == 0 || model.tap_saturations == 0)
-      fail("adaptation stimulus saturated no coefficient or adapted too few windows");
-    if (model.register_value(REG_COEF) == coef(15, 30, -32))
+    foreach (model.adaptations[i])
+      adapted.push_back(model.adaptations[i].beat);
+    planned_match = adapted.size() == $size(planned);
+    foreach (planned[i])
+      if (planned_match && adapted[i] != planned[i])
+        planned_match = 0;
+    if (!planned_match)
+      fail($sformatf("adapted windows %p, planned %p", adapted, planned));
+    if (model.saturations == 0 || model.tap_saturations == 0)
+      fail("adaptation stimulus saturated no coefficient");
+    if (adapted_coef == coef(15, 30, -32))
       fail("adaptation left the coefficients unchanged");
     expect_model_read(REG_COEF, "COEF after adaptation");
-    expect_read(REG_CTRL, 32'h00000081, "CTRL after adaptation");
+    expect_read(REG_CTRL, 32'h000000A1, "CTRL after adaptation");
   endtask
 
   task automatic test_noise();
@@ -813,6 +838,59 @@ module mlsd_tb;
     wait_cycles(1500);
     core_write(REG_COEF, coef(5, 10, 3));
     wait_cycles(1500);
+  endtask
+
+  // beats of one kind at 64 in every 65 cycles, then idle
+  task automatic tie_phase(beat_kind_t kind, int beats, output longint first);
+    first = model.beat_count();
+    for (int i = 0; i < beats; i++) begin
+      script_add(1, kind);
+      if (i % 64 == 63)
+        script_idle(1);
+    end
+    core_sync();
+    traffic_after = TRAFFIC_OFF;
+    set_traffic(TRAFFIC_SCRIPT);
+    while (script_beat.size() > 0)
+      core_sync();
+    wait_cycles(LATENCY + 60);
+    model.update(cycle, cycle);
+  endtask
+
+  // with zero samples and no ISI, state 1 wins every tie, so every symbol is G = 2
+  task automatic expect_all_two(longint first, int beats, string what);
+    slot_t expected;
+    for (longint n = first + 1; n < first + beats - 1; n++) begin
+      expected = model.slot(model.cycle_of[n] + LATENCY);
+      if (expected.valid !== 1'b1 || expected.data !== {40{2'b11}}) begin
+        fail($sformatf("%s: window %0d expected %h, planned every symbol G = 2", what, n, expected.data));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_ties();
+    longint first;
+
+    // every branch into a state ties, so the lowest predecessor decides
+    channel.head = '{default: 0};
+    core_write(REG_COEF, coef(0, 0, 0));
+    tie_phase(BEAT_HEAD, 130, first);
+    expect_all_two(first, 130, "predecessor ties");
+
+    // full prediction holds each state on its level, so states 1 and 2 tie at the readout
+    core_write(REG_COEF, coef(0, 31, 0));
+    tie_phase(BEAT_HEAD, 130, first);
+    expect_all_two(first, 130, "final state ties");
+
+    // best state 2 and second state 0 reach the readout on different survivors
+    channel.head = '{0, -1, -8, -3, 5, 12, 6, 11, -5, 3, 5, -4};
+    tie_phase(BEAT_HEAD, 130, first);
+
+    // random heads leave most survivors unmerged at the readout
+    core_write(REG_COEF, coef(4, 31, 0));
+    tie_phase(BEAT_RANDOM_HEAD, 320, first);
+    expect_model_read(REG_COEF, "COEF after the tie beats");
   endtask
 
   task automatic test_registers();
@@ -1193,6 +1271,7 @@ module mlsd_tb;
       "fabric_reset": test_fabric_reset();
       "ahb": test_ahb();
       "noise": test_noise();
+      "ties": test_ties();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
