@@ -86,7 +86,7 @@ $(TOP)/place.def: $(TOP)/place.odb
 $(TOP)/place.png: $(TOP)/place.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.25 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 
-early-top: $(TOP)/place.def
+early-top: $(TOP)/place.def views-tile
 	signoff run signoff/mlsd.toml --early $(TOP)/place.def
 
 # floorplan and scan targets at both levels, which both run before the rule fails
