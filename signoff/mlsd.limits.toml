@@ -98,3 +98,8 @@ max = 0
 figure = "latency_beyond_window"
 value = "bench_latency_cycles - bench_window_symbols"
 max = 36
+
+# outline of the top, 663.552 x 326.97 um: two rows of eight tiles at 58%, spine, channels and margins
+[[goal]]
+figure = "die_area_um2"
+max = 216962

@@ -27,3 +27,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at 58% starting utilization, 72.576 x 114.48 um, from the trial synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 8309
