@@ -421,8 +421,167 @@ if {$level eq "tile"} {
     finish
 }
 
+# the routed top: free m6 bands across the die, empty margins and the wires over the lower row
+if {$level eq "routed"} {
+    read_or_fail "top settings" {
+        source flow/top/settings.tcl
+        source flow/top/bands.tcl
+    }
+    read_or_fail "routed layout" {
+        foreach lef [list $tech_lef {*}$cell_lefs $tile_lef] {
+            read_lef $lef
+        }
+        read_def $::env(ROUTED_DEF)
+        set block [ord::get_db_block]
+    }
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set tech [[$block getDataBase] getTech]
+    set master [[$block getDataBase] findMaster $tile_master]
+    set bands [tile_m6_bands $block $master]
+    set m6 [$tech findLayer M6]
+    set grid [$block findTrackGrid $m6]
+    set tracks [$grid getGridY]
+    set half_width [expr {[$m6 getWidth] / 2}]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set origin [lindex $tracks 0]
+
+    # every top shape on m6, wires, vias and straps alike
+    set m6_boxes {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [[$shape getVia] getTechVia]
+                    }
+                    if {$via eq "NULL" || "M6" ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} continue
+                } elseif {[[$shape getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                lappend m6_boxes [list [$net getName] [$shape yMin] [$shape yMax]]
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL" && [$box getBlockVia] ne "NULL"} {
+                        set layers [list [[[$box getBlockVia] getTopLayer] getName] [[[$box getBlockVia] getBottomLayer] getName]]
+                    } elseif {$via ne "NULL"} {
+                        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+                    } else {
+                        set layers {}
+                    }
+                    if {"M6" ni $layers} continue
+                } elseif {[[$box getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                lappend m6_boxes [list [$net getName] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+
+    # each band, its free tracks and the top nets that enter it
+    set total_free 0
+    set intruders {}
+    foreach band $bands {
+        lassign $band low high
+        set free 0
+        for {set y [expr {$origin + int(ceil(double($low + $half_width - $origin) / $pitch)) * $pitch}]} {$y + $half_width <= $high} {incr y $pitch} {
+            incr free
+        }
+        incr total_free $free
+        set inside {}
+        foreach item $m6_boxes {
+            lassign $item name bottom top
+            if {$top > $low && $bottom < $high} {
+                dict set inside $name 1
+            }
+        }
+        foreach name [dict keys $inside] {
+            dict set intruders $name 1
+        }
+        puts [format "band %8.3f to %8.3f um, %3d free m6 tracks from the west edge to the east edge, %d top nets in it" \
+            [microns $block $low] [microns $block $high] $free [dict size $inside]]
+    }
+    check "free m6 bands" [expr {[llength $bands] > 0 && [dict size $intruders] == 0}] \
+        "[llength $bands] bands with $total_free tracks across the die, [dict size $intruders] top nets in them[expr {[dict size $intruders] ? ", such as [lindex [dict keys $intruders] 0]" : ""}]"
+
+    # margins: cells below the lower row only under the channels of the south ports, none above the upper row
+    set mouths {}
+    foreach {channel ports} $south_channels {
+        set left [expr {$margin_x + ($channel + 1) * [microns $block [$master getWidth]] + $channel * $channel_width}]
+        lappend mouths [list [expr {round(($left - $mouth_margin) * $dbu)}] [expr {round(($left + $channel_width + $mouth_margin) * $dbu)}]]
+    }
+    set south_top [expr {[$die yMin] + round($margin_y * $dbu)}]
+    set north_bottom [expr {[$die yMax] - round($margin_y * $dbu)}]
+    set south 0
+    set stray 0
+    set north 0
+    foreach inst [$block getInsts] {
+        set master_type [[$inst getMaster] getType]
+        if {[[$inst getMaster] isBlock] || $master_type ne "CORE"} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= $south_top} {
+            incr south
+            set in_mouth 0
+            foreach mouth $mouths {
+                if {[$box xMin] >= [lindex $mouth 0] && [$box xMax] <= [lindex $mouth 1]} {
+                    set in_mouth 1
+                }
+            }
+            if {!$in_mouth} {
+                incr stray
+            }
+        } elseif {[$box yMin] >= $north_bottom} {
+            incr north
+        }
+    }
+    check "south strip" [expr {$stray == 0}] "$south cells below the lower row, $stray outside the mouths of channels [join [dict keys $south_channels] {, }]"
+    check "north strip" [expr {$north == 0}] "$north cells above the upper row"
+
+    # m7 signal wire over the lower row, which the south ports no longer need
+    set lower_tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < ([$die yMin] + [$die yMax]) / 2} {
+            lappend lower_tiles [$inst getBBox]
+        }
+    }
+    set length 0
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set over 0
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M7"} continue
+            foreach tile $lower_tiles {
+                set dx [expr {min([$shape xMax], [$tile xMax]) - max([$shape xMin], [$tile xMin])}]
+                set dy [expr {min([$shape yMax], [$tile yMax]) - max([$shape yMin], [$tile yMin])}]
+                if {$dx > 0 && $dy > 0} {
+                    set over [expr {$over + max($dx, $dy)}]
+                }
+            }
+        }
+        if {$over > 0} {
+            set length [expr {$length + $over}]
+            incr nets
+        }
+    }
+    puts [format "m7 over the lower row: %.1f um of signal wire on %d nets" [microns $block $length] $nets]
+    finish
+}
+
 if {$level ne "top"} {
-    check "level" 0 "LEVEL is tile or top, not $level"
+    check "level" 0 "LEVEL is tile, top or routed, not $level"
     finish
 }
 
@@ -636,7 +795,7 @@ for {set tile 0} {$tile < 16} {incr tile} {
         set reached [$tile_in getNet]
         set start_ok 0
         set net $in_net
-        for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+        for {set hop 0} {$hop < 256 && $net ne "NULL"} {incr hop} {
             if {$net eq $reached} {
                 set start_ok 1
                 break
@@ -651,7 +810,7 @@ for {set tile 0} {$tile < 16} {incr tile} {
         }
         set end_ok 0
         set net $out_net
-        for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+        for {set hop 0} {$hop < 256 && $net ne "NULL"} {incr hop} {
             if {$net eq [$tile_out getNet]} {
                 set end_ok 1
                 break

@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top early-top tile-views check-floorplan cts-top route-top gds-top
+.PHONY: synth-top floorplan-top place-top early-top tile-views check-floorplan cts-top route-top eco-top gds-top
 
 TOP = $(BUILD)/mlsd
 TOP_RTL = $(filter-out $(TILE_RTL),$(wildcard rtl/*.sv)) rtl/mlsd_tile.sv rtl/mlsd_clock_gate.sv
@@ -62,7 +62,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 # floorplan with tiles, taps, grid, pins and scan flops
 floorplan-top: $(TOP)/floorplan.odb
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/macros.tcl flow/top/power.tcl flow/top/pins.tcl \
+$(TOP)/floorplan.sum: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/macros.tcl flow/top/power.tcl flow/top/pins.tcl flow/top/bands.tcl \
                       flow/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
 	$(stamp)
 
@@ -97,11 +97,18 @@ check-floorplan: $(TILE)/floorplan.def $(TILE)/place.def $(TOP)/place.def
 	top=$$?; \
 	exit $$((tile || top))
 
+# the routed top: free m6 bands, margins and wires over the lower row
+.PHONY: check-routed
+ROUTED_DEF ?= $(TOP)/final.def
+check-routed: $(ROUTED_DEF)
+	LEVEL=routed ROUTED_DEF=$(ROUTED_DEF) $(TOP_ENV) $(PNR_RUN) flow/check_floorplan.tcl
+
 # clock tree and routing, repaired at the slow and fast corners, and the stream with the tiles' layouts
 TOP_FAST_ENV = FAST_LIBERTY_FILES="$(call TILE_CORNER_LIBS,FF)" TILE_FAST_LIBERTY=$(TOP_TILE_FAST_LIB)
 
 cts-top: $(TOP)/cts.odb
-route-top: $(TOP)/final.odb $(TOP)/final.png
+route-top: $(TOP)/route.odb
+eco-top: $(TOP)/final.odb $(TOP)/final.png
 gds-top: $(TOP)/final.gds
 
 $(TOP)/cts.sum: $(TOP)/place.odb flow/top/cts.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) \
@@ -114,9 +121,16 @@ $(TOP)/cts.odb: $(TOP)/cts.sum
 $(TOP)/route.sum: $(TOP)/cts.odb flow/top/route.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
 	$(stamp)
 
-# one run writes all three, so that the stream and the picture see the new DEF
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.sum
+$(TOP)/route.odb: $(TOP)/route.sum
 	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
+
+# repair on the routed database; one run writes all three, so that the stream and the picture
+# see the new DEF
+$(TOP)/eco.sum: $(TOP)/route.odb flow/top/eco.tcl flow/eco.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/eco.sum
+	$(TOP_ENV) $(TOP_FAST_ENV) $(PNR_RUN) flow/top/eco.tcl > $(TOP)/eco.log 2>&1 || (tail -20 $(TOP)/eco.log; exit 1)
 
 $(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 openroad -no_init -exit flow/top/picture.tcl > $(TOP)/final_picture.log 2>&1

@@ -5,10 +5,12 @@ set_io_pin_constraint -pin_names [get_ports {eq_data[*] eq_valid}] -region left:
 set_io_pin_constraint -pin_names [get_ports {fec_data[*] fec_valid}] -region right:$spine_bottom-$spine_top
 
 # south edge
-set south_begin [expr {$die_width / 2 - $south_pin_span / 2}]
-set south_end [expr {$die_width / 2 + $south_pin_span / 2}]
-set south_ports [get_ports {h* scan_* test_mode fab_clk core_rst_n fab_rst_n}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_begin-$south_end
+# each group of south ports enters at the mouth of one of the lower row's middle channels and
+# runs up it to the spine
+foreach {channel ports} $south_channels {
+    lassign [channel_span $channel] left right
+    set_io_pin_constraint -pin_names [get_ports $ports] -region bottom:[expr {$left + $tile_halo}]-[expr {$right - $tile_halo}]
+}
 
 # core clock
 # core_clk enters in the middle channel of the lower row, on an M5 track

@@ -37,7 +37,7 @@ source [file dirname [info script]]/../scan_stitch.tcl
 
 # ports and electrical repair
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # timing repair with ideal clocks

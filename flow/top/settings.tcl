@@ -28,7 +28,14 @@ set max_routing_layer M7
 # pins
 set spine_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
-set south_pin_span 180.0
+# south ports by channel of the lower row: test inputs, AHB with clocks and resets, test outputs
+set south_channels {
+    2 {scan_in* scan_en}
+    3 {h* fab_clk fab_rst_n core_rst_n}
+    4 {scan_out* test_mode}
+}
+# the strip below the lower row takes cells this far either side of those channels
+set mouth_margin 5.184
 
 # power grid
 set rail_width 0.018
@@ -56,6 +63,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_SL DFFHQx4*}
 set place_density 0.45
+# routed wires to the tiles came out up to 6% slower than their estimates at placement
+set slew_margin 10
 set setup_margin 0
 
 # scan
@@ -98,6 +107,13 @@ foreach flavour {R L} {
         lappend filler_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# repair on the routed database, only where a margin is missed
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_rounds 3
+set eco_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set eco_buffer BUFx4_ASAP7_75t_R
 
 # stream
 set layout_tech $platform/KLayout/asap7.lyt
