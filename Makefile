@@ -101,12 +101,13 @@ ci:
 
 # tile, clock tree to hand-off views; both corners are repaired, and each view is written
 # in a session of its own corner
-.PHONY: cts-tile route-tile gds-tile views-tile
+.PHONY: cts-tile route-tile eco-tile gds-tile views-tile
 TILE_VIEW_DIR = $(TILE)/views
 TILE_CORNER_ENV = $(TILE_ENV) FAST_LIBERTY="$(call TILE_CORNER_LIBS,FF)"
 
 cts-tile: $(TILE)/cts.odb
-route-tile: $(TILE)/final.odb $(TILE)/final.png
+route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/final.odb $(TILE)/final.png
 gds-tile: $(TILE)/final.gds
 views-tile: $(TILE_VIEW_DIR)/mlsd_tile.lef $(TILE_VIEW_DIR)/mlsd_tile.v $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/mlsd_tile_$(corner).lib)
 
@@ -119,8 +120,15 @@ $(TILE)/cts.odb: $(TILE)/cts.sum
 $(TILE)/route.sum: $(TILE)/cts.odb flow/tile/route.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
 	$(stamp)
 
-$(TILE)/final.odb: $(TILE)/route.sum
+$(TILE)/route.odb: $(TILE)/route.sum
 	$(TILE_CORNER_ENV) $(PNR_RUN) flow/tile/route.tcl > $(TILE)/route.log 2>&1 || (tail -20 $(TILE)/route.log; exit 1)
+
+# repair on the routed database, fill, and the final files
+$(TILE)/eco.sum: $(TILE)/route.odb flow/tile/eco.tcl flow/eco.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(TILE)/final.odb: $(TILE)/eco.sum
+	$(TILE_CORNER_ENV) $(PNR_RUN) flow/tile/eco.tcl > $(TILE)/eco.log 2>&1 || (tail -20 $(TILE)/eco.log; exit 1)
 
 $(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
 

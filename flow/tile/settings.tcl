@@ -72,6 +72,11 @@ set route_threads 8
 set layer_adjustments {M2 0.2 M3 0.25 M4 0.1 M5 0.25 M6 0.25}
 set route_bottom_layer M2
 set route_top_layer M6
+# the routed tile is repaired only where a margin is missed
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_rounds 3
+set eco_buffer BUFx4_ASAP7_75t_R
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform/rcx_patterns.rules
 

@@ -60,32 +60,3 @@ set_thread_count $router_threads
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set_thread_count $threads
 write_db $results/route.odb
-
-# final database, written before extraction, which drops the router's patches
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog $results/final.v
-
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-set scenes {slow fast shift_slow shift_fast}
-foreach scene $scenes {
-    read_spef -corner $scene $results/final.spef
-}
-set report $results/route_report.txt
-set file [open $report w]
-foreach corner $scenes {
-    puts $file [format "%-10s setup wns %7.1f tns %9.1f hold wns %7.1f tns %9.1f" $corner \
-        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-}
-close $file
-report_clock_latency -include_internal_latency -digits 1 >> $report
-report_clock_skew -include_internal_latency -digits 1 >> $report
-report_clock_skew -include_internal_latency -hold -digits 1 >> $report
-report_checks -path_delay max -group_path_count 5 -format end >> $report
-report_checks -path_delay min -group_path_count 5 -format end >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_wire_length -net * -summary >> $report
-report_design_area >> $report
