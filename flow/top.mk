@@ -137,3 +137,26 @@ $(TOP)/final.png: $(TOP)/final.def flow/top/picture.tcl
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
 	$(TOP_ENV) TILE_GDS=$(TILE)/final.gds tclsh flow/top/gds.tcl > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+
+# hand-off views of the routed top, each timing view in a session of its own corner, from the
+# constraints without port drivers
+.PHONY: views-top views
+TOP_VIEW_DIR = $(TOP)/views
+views-top: $(TOP_VIEW_DIR)/mlsd.lef $(TOP_VIEW_DIR)/mlsd.v $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/mlsd_$(corner).lib) \
+           $(foreach mode,func shift,$(TOP_VIEW_DIR)/mlsd.$(mode).sdc)
+views: views-tile views-top
+
+$(TOP_VIEW_DIR)/mlsd.%.sdc: sdc/mlsd.%.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEW_DIR)/views.sum: $(TOP)/final.odb $(TOP_VIEW_DIR)/mlsd.func.sdc flow/top/views.tcl flow/top/bands.tcl $(TOP_FLOW) FORCE
+	$(stamp)
+
+$(TOP_VIEW_DIR)/mlsd.lef $(TOP_VIEW_DIR)/mlsd.v &: $(TOP_VIEW_DIR)/views.sum
+	$(TOP_ENV) VIEW=abstract VIEW_DIR=$(TOP_VIEW_DIR) $(PNR_RUN) flow/top/views.tcl > $(TOP_VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(TOP_VIEW_DIR)/abstract.log; exit 1)
+
+$(TOP_VIEW_DIR)/mlsd_%.lib: $(TOP_VIEW_DIR)/views.sum $(TILE)/views/mlsd_tile_%.lib $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
+	$(TOP_ENV) VIEW=timing CORNER=$* VIEW_DIR=$(TOP_VIEW_DIR) VIEW_SDC=$(TOP_VIEW_DIR)/mlsd.func.sdc \
+	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*) $(TILE)/views/mlsd_tile_$*.lib" $(PNR_RUN) flow/top/views.tcl > $(TOP_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(TOP_VIEW_DIR)/timing_$*.log; exit 1)
+
