@@ -6,8 +6,7 @@ working concrete cases through it (ordinary operation, limits and mode
 changes, and budgets). A second reading of the plan added the cases S1 to S4.
 Each finding below was fixed in the specification. The last column names the
 bench run (``+test=NAME`` of the top-level testbench) or the flow check that
-covers it. A cell marked "planned" names a check that belongs to the first
-full layout pass and has not run yet.
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +94,10 @@ full layout pass and has not run yet.
      - The ACS loop, survivors and candidate stage in SLVT are over 40% of a
        tile's cells against the 25% cap, and in RVT the loop misses 1.25 ns.
      - serious
-     - Loop and candidate stage in LVT, SLVT barred in synthesis and allowed
-       only in a capped pass on the worst remaining paths.
-     - SLVT share in the floorplan check (CI); placed timing at SS (runs/)
+     - SLVT barred in every stage. The plan first held the loop and the
+       candidate stage to LVT; the layouts met timing with RVT and LVT mixed
+       by synthesis and repair, so that rule was dropped (L5).
+     - SLVT share in the floorplan check (CI); timing at SS in sign-off
    * - R11
      - The latency table left out the ACS registers' cycle.
      - moderate
@@ -124,7 +124,7 @@ full layout pass and has not run yet.
      - moderate
      - The top's tree balances the spine registers against the tile's
        internal insertion delay from its timing view.
-     - flat timing across the hierarchy, hold at FF (planned)
+     - flat timing across the hierarchy, hold at FF
    * - S1
      - One early beat drops 64 windows if the engine count advances on a
        drop, or lets the next beat's tail strobe overwrite window 63's tail if
@@ -158,4 +158,52 @@ full layout pass and has not run yet.
      - Two ordinary flops follow the asynchronously cleared pair, and every
        synchronous reset comes from the last one.
      - ``core_reset`` (a fall in mid-cycle while a window leaves, output whole
-       or absent); the reset scheme of the crossings check (planned)
+       or absent); the reset scheme of the crossings check
+
+Findings on the first sign-off
+------------------------------
+
+The layouts, documents and bench of the first sign-off (runs S1 and S2) were
+read against the plan. The cases L1 to L5 were found there, and each was fixed
+at its cause before the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The south ports spread over 180 um of the south edge under the lower
+       tiles, and the strips above and below the tile rows held rows. The
+       placer put 573 cells in the south strip outside the channels, among
+       them repair buffers of spine nets, and 514 nets crossed the lower
+       tiles on M7 (44,952 um).
+     - moderate
+     - The south ports enter at the mouths of channels 2, 3 and 4, the
+       south strip keeps rows only under those mouths, the north strip none,
+       and the router keeps off M7 over the tiles.
+     - floorplan check of the routed top (south strip, north strip, M7 over
+       the lower row)
+   * - L2
+     - The free M6 bands were open over the tiles only, and the top's router
+       used them: 341 top nets entered the bands of the lower row.
+     - serious
+     - The top's router keeps out of every band from the west edge of the
+       die to the east edge, and the top's abstract leaves the bands open.
+     - floorplan check of the routed top (free M6 bands), which fails on the
+       layout of run S2
+   * - L5
+     - The plan said the ACS loop and candidate stage were built in LVT and
+       a tile drew about 8 mW, and the sizes compared synthesized counts with
+       a placed estimate.
+     - minor
+     - The plan states what is built (RVT and LVT mixed by synthesis and
+       repair, SLVT barred), the measured power, the units' sizes
+       (estimate, synthesized, placed) and the derivation of D = 40, and the
+       planned size is corrected to the measured one.
+     - unit sizes script, README targets
+

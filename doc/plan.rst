@@ -64,8 +64,8 @@ steps      samples                           group
 Beat n-1 is the beat before beat n, whether or not its own window ran. For
 beat 0 after a core reset the warm-up samples are zero. The decisions of steps
 12 to 51 are the 40 output symbols of the window, and every other step only
-conditions the trellis. D is fixed at 40, so that a window's decided part is
-exactly one beat and no engine needs a lane rotator.
+conditions the trellis. D is 40, so a window's decided part is exactly one
+beat. The setting is derived under Units and sizes.
 
 Windows are run by 64 engines, four to a tile. Engine e is engine e mod 4 of
 tile e div 4. The engine pointer starts at 0 after reset and advances by one
@@ -213,13 +213,13 @@ The adaptation unit runs sign-sign LMS on a, p1 and p2 from decided windows.
 Each coefficient has a 16-bit accumulator, whose top bits are the coefficient
 in use:
 
-===========  ===================  ============  ========================
-coefficient  accumulator          coefficient   range and saturation
-===========  ===================  ============  ========================
-a            ACC_A, unsigned      ACC_A[15:12]  0 to 65535
-p1           ACC_P1, signed       ACC_P1[15:10] -32768 to 32767
-p2           ACC_P2, signed       ACC_P2[15:10] -32768 to 32767
-===========  ===================  ============  ========================
+===========  ===================  =============  ========================
+coefficient  accumulator          coefficient    range and saturation
+===========  ===================  =============  ========================
+a            ACC_A, unsigned      ACC_A[15:12]   0 to 65535
+p1           ACC_P1, signed       ACC_P1[15:10]  -32768 to 32767
+p2           ACC_P2, signed       ACC_P2[15:10]  -32768 to 32767
+===========  ===================  =============  ========================
 
 Window selection
 ~~~~~~~~~~~~~~~~
@@ -349,12 +349,12 @@ Full scan uses mux-D scan flops (SDFHx*) swapped in after the floorplan and
 stitched by placement. Chains never cross a clock domain or a tile edge, so no
 lockup latches are needed.
 
-============  =====  ===============================  ==========
-level         chains  content                          ports
-============  =====  ===============================  ==========
-mlsd_tile     2      the tile's flops, about half each scan_in[1:0]
-mlsd          35     32 tile chains, 2 core, 1 fabric  scan_in[34:0]
-============  =====  ===============================  ==========
+============  ======  =================================  =============
+level         chains  content                            ports
+============  ======  =================================  =============
+mlsd_tile     2       the tile's flops, about half each  scan_in[1:0]
+mlsd          35      32 tile chains, 2 core, 1 fabric   scan_in[34:0]
+============  ======  =================================  =============
 
 Top chain 2t and 2t+1 are tile t's two chains (t = 0 to 15), chains 32 and 33
 are the top's core chains and chain 34 is the fabric chain. The integrated
@@ -375,9 +375,9 @@ Latency
 Each row gives the cycle, counted from the cycle in which the sample input
 register holds a beat, in which the named register holds that beat's result.
 
-=========================================================  =====
+=========================================================  =======
 stage                                                      cycle
-=========================================================  =====
+=========================================================  =======
 launch register, west end of the spine                     1
 spine rank (one copy for each half)                        2
 tile edge register                                         3
@@ -388,7 +388,7 @@ tile output register, after the readout                    71
 output OR tree ranks                                       72, 73
 output stage                                               74
 decision output register                                   75
-=========================================================  =====
+=========================================================  =======
 
 The tail of window n is read by the candidate stage of step 52 in cycle
 c(n) + 56, and beat n+1 reaches the store in cycle c(n+1) + 4, which gives the
@@ -415,22 +415,22 @@ lower row.
 Units and sizes
 ---------------
 
-========================  =====  ====================================================
-unit                      level  function
-========================  =====  ====================================================
-sample store              engine 64 slots of 7 bits in three capture groups with a valid
-                                 flag each, read three samples a step
-candidate branch metrics  engine two pipeline stages, 64 candidate metrics a step
-ACS                       engine radix-4, four states, 8-bit modulo metrics
-survivors                 engine register exchange, 4 states x (D + 2) entries of 2 bits
-best-state readout        engine four-way modulo minimum and survivor select
-tile edge                 tile   registers on every port, engine clock gates, output OR
-window scheduler          top    pointer, start and drop rule, strobes, counters
-sample and decision spine top    bus ranks and the balanced OR tree
-output stage              top    precoding removal, Gray output, output register
-adaptation                top    sign-sign LMS of a, p1 and p2
-registers and crossings   top    AHB-Lite slave, handshakes, reset synchronizers
-========================  =====  ====================================================
+=========================  ======  ====================================================
+unit                       level   function
+=========================  ======  ====================================================
+sample store               engine  64 slots of 7 bits in three capture groups with a valid
+                                   flag each, read three samples a step
+candidate branch metrics   engine  two pipeline stages, 64 candidate metrics a step
+ACS                        engine  radix-4, four states, 8-bit modulo metrics
+survivors                  engine  register exchange, 4 states x (D + 2) entries of 2 bits
+best-state readout         engine  four-way modulo minimum and survivor select
+tile edge                  tile    registers on every port, engine clock gates, output OR
+window scheduler           top     pointer, start and drop rule, strobes, counters
+sample and decision spine  top     bus ranks and the balanced OR tree
+output stage               top     precoding removal, Gray output, output register
+adaptation                 top     sign-sign LMS of a, p1 and p2
+registers and crossings    top     AHB-Lite slave, handshakes, reset synchronizers
+=========================  ======  ====================================================
 
 The candidate unit works one step ahead of the ACS. For step m it builds a
 candidate for each predecessor s, next state s' and survivor decision
@@ -438,9 +438,94 @@ u = P(m-2), 64 in all. P(m-3) is already known for each u when the candidates
 are built, so it selects a term there. The ACS loop is then candidate select
 by u, add, four-way modulo compare, select and survivor update, in one cycle.
 This loop and the candidate stage that reads the last decisions are the two
-critical paths. They are built in LVT. SLVT is barred in synthesis and allowed
-only in a capped pass on the worst remaining paths, keeping SLVT to at most
-25% of the cells at each level.
+critical paths.
+
+Both units are built from RVT and LVT cells as synthesis and timing repair
+choose them, and SLVT is barred in every stage at both levels. No unit is held
+to LVT, because timing is met with the mix (tile setup slack +62.5 ps at SS,
+run S1) and an LVT cell leaks more than the RVT cell it replaces. Synthesis
+gives LVT to 22% of the candidate units' cells and 18% of the ACS cells, and
+the repair in placement and routing raises both shares to those below (the
+routed tile of run S1, with cells counted as under Sizes).
+
+==========================  ======  ======  =========
+cells of the four engines   LVT     RVT     LVT share
+==========================  ======  ======  =========
+candidate branch metrics    6,624   13,197  33%
+ACS                         372     724     34%
+whole tile                  10,704  27,215  28%
+==========================  ======  ======  =========
+
+The SLVT share is 0% at both levels (S1, S2), inside the limit of 25% of the
+cells at each level.
+
+Sizes
+~~~~~
+
+The tables give each unit's size in cells, as estimated in the first plan,
+synthesized and placed. The placed count is taken from the routed netlist. It
+contains the scan flops, repair and hold buffers and the clock tree, and
+leaves out taps and fill. Repair gives the cells it adds or remaps new names
+without the hierarchy. Each of them is counted with the unit that drives its
+first input, or, behind a port or a tile, with the unit that it drives. The
+counts come from flow/unit_sizes.tcl on the netlists built at commit 662fba3,
+whose RTL and layout scripts are those of runs S1 (tile) and S2 (top).
+
+============================  ======  ========  ===========  ======
+tile unit                     copies  estimate  synthesized  placed
+============================  ======  ========  ===========  ======
+sample store                  4       2,600     1,828        2,339
+candidate branch metrics      4       16,000    18,220       19,821
+ACS                           4       5,200     736          1,096
+survivors                     4       2,800     5,888        6,069
+engine control and readout    4       1,200     5,228        6,131
+tile edge                     1       1,000     963          2,037
+clock tree                                                   426
+tile                                  28,800    32,863       37,919
+============================  ======  ========  ===========  ======
+
+============================  ========  ===========  =======
+top unit                      estimate  synthesized  placed
+============================  ========  ===========  =======
+window scheduler              1,500     694          971
+sample and decision spine     5,000     3,346        9,315
+output stage                  1,000     451          464
+adaptation                    2,500     1,885        2,129
+registers and crossings       3,000     1,558        2,040
+between units                           1,006        6,373
+clock tree                                           348
+top, own logic                13,000    8,940        21,640
+16 tiles                      460,800   525,808      606,704
+detector                      473,800   534,748      628,344
+============================  ========  ===========  =======
+
+The unit estimates add to 28,800 cells a tile and 13,000 in the top, while the
+first plan set the tile at about 26,000 cells, the top's own logic at about
+14,000 and the detector at about 430,000 placed. The synthesized tile is 26%
+over 26,000. Most of the excess is in the candidate unit (4,555 cells an
+engine against about 4,000) and the survivors (1,472 against about 700), whose
+320 flops each need an append multiplexer and a four-way select that the
+estimate left out. The readout's estimate did not count the engine's control,
+which synthesis merges with the readout. The cells between units are mostly
+the inverters from the spine ranks to the tiles' sample inputs, with their
+slew buffers. The layout adds 12,700 cells to the top's own logic, mostly slew
+buffers on the 280-bit sample bus and its fanout to 16 tiles.
+
+Setting of D
+~~~~~~~~~~~~
+
+D can be set from 32 to 48. Each step of D costs about 44 cells an engine: 8
+survivor flops with their selects (1,472 cells for 40 steps) and one 7-bit
+store slot (about 7 cells). Because a beat carries 40 symbols, D = 40 is the
+only setting whose window boundaries fall on beat boundaries. At any other D a
+window starts at a lane that changes from window to window, and every engine
+then needs a lane rotator on its sample input, six stages of two-way selects
+on 280 bits or at least 1,680 cells, and the output needs a rotator of its own
+to pack the decisions into beats. D = 32 saves about 350 cells an engine and
+adds at least 1,680, and every D above 40 adds to both. D = 40 is therefore
+the setting nearest the planned size, and it stays. The planned size is
+corrected to the measured one instead: about 33,000 cells a tile, 9,000 in the
+top's own logic and 535,000 in all synthesized, and about 628,000 placed.
 
 Floorplan
 ---------
@@ -515,7 +600,15 @@ M8, M9     top mesh, fed from the bumps
 =========  ======================================================================
 
 The static IR drop is shared out as at most 1% in the tile and 2% at the top,
-3% in all, since the drops of the two levels add. A tile draws about 8 mW.
+3% in all, since the drops of the two levels add.
+
+A tile draws 13.7 mW in the testbench's sustained workload (run S1), and the
+whole detector 240.5 mW with its 16 tiles (run S2). This is above the first
+plan's figure of about 8 mW, which was made for a tile of about 26,000 cells,
+because the routed tile has 37,919 cells, 28% of them LVT, which leak more
+than RVT (Units and sizes). The M5 pitch was set from the placed tile's own
+analysis at 12.7 mW (run T1), and the routed tile's static drop at 13.7 mW is
+0.71% (run S1).
 
 Constraints
 -----------

@@ -9,7 +9,7 @@ repair and ideal clocks.
 Size
 ----
 
-The trial count is 32,863 cells against the brief's estimate of about 26,000
+The trial count is 32,863 cells against the plan's estimate of about 26,000
 (26% over), and 6,550 flops. The candidate unit (4,555 cells an engine
 against 4,000) and the survivors (1,472 against 700) account for most of the
 difference. The survivors need an append multiplexer on each of their 320
@@ -17,18 +17,18 @@ entries and a four-way select of every entry, which the estimate left out.
 The count stays under the specification's ceiling of 52,000, and D and the
 function are unchanged.
 
-==========================  ======  =====  =====  ========
-unit                        copies  cells  flops  um2 each
-==========================  ======  =====  =====  ========
-tile edge and output OR     1       955    390    143.7
-engine control              4       1,307  36     125.2
-sample store                4       454    450    131.5
-candidate branch metrics    4       4,555  694    562.4
-ACS                         4       184    40     23.0
-survivors                   4       1,472  320    190.5
-clock gates                 16      1-2    0      0.3-0.4
-total                               32,863 6,550  4,278.5
-==========================  ======  =====  =====  ========
+==========================  ======  ======  =====  ========
+unit                        copies  cells   flops  um2
+==========================  ======  ======  =====  ========
+tile edge and output OR     1       955     390    143.7
+engine control              4       1,307   36     125.2
+sample store                4       454     450    131.5
+candidate branch metrics    4       4,555   694    562.4
+ACS                         4       184     40     23.0
+survivors                   4       1,472   320    190.5
+clock gates                 16      1-2     0      0.3-0.4
+total                               32,863  6,550  4,278.5
+==========================  ======  ======  =====  ========
 
 Floorplan
 ---------
@@ -50,15 +50,15 @@ Each engine is fenced in its own vertical strip, and a band along the spine
 edge holds the port buffers and the edge registers. Two chains of 3,275
 flops are stitched by location.
 
-================================  ===================
+================================  ==============================
 figure                            value
-================================  ===================
+================================  ==============================
 worst setup slack, SS, func       +74.7 ps
 total negative slack              0
 utilization with taps             62%
 cells by threshold                27,509 RVT, 10,180 LVT, 0 SLVT
 static drop, default activity     0.83% (12.7 mW)
-================================  ===================
+================================  ==============================
 
 The worst path runs from an ACS decision register through the candidate
 select of the second candidate stage (a chain of full adders) to a candidate

@@ -12,16 +12,16 @@ buffers beside the taps, and delay buffers bring every branch to within
 delay of 199 ps at SS, read from the tile's timing view, not to its clock
 pin.
 
-=====================================  ==========  ==========
-figure                                 SS          FF
-=====================================  ==========  ==========
-register insertion delay, mean         433.7 ps    270.6 ps
-register insertion delay, spread       24.2 ps     16.0 ps
+=====================================  ===============  ================
+figure                                 SS               FF
+=====================================  ===============  ================
+register insertion delay, mean         433.7 ps         270.6 ps
+register insertion delay, spread       24.2 ps          16.0 ps
 registers at ports from the mean       -7.3 to +9.1 ps  -2.8 to +11.2 ps
-setup slack, func, extracted           +132.3 ps   +392.2 ps
-hold slack, func, extracted            +40.3 ps    +14.0 ps
-setup slack, shift, extracted          +868.0 ps   +1062.3 ps
-=====================================  ==========  ==========
+setup slack, func, extracted           +132.3 ps        +392.2 ps
+hold slack, func, extracted            +40.3 ps         +14.0 ps
+setup slack, shift, extracted          +868.0 ps        +1062.3 ps
+=====================================  ===============  ================
 
 The first routed build passed all fourteen checks of a sign-off run of the
 timing and layout groups, but held the core_rst_n removal check at the reset

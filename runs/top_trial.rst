@@ -7,7 +7,7 @@ T1, one corner a session), the power grid, the scan-flop swap and placement
 with ideal clocks.
 
 The top's own logic is 8,917 cells and 3,461 flops after synthesis, against
-the brief's estimate of about 14,000 (36% under). Placement adds 7,733 repair
+the plan's estimate of about 14,000 (36% under). Placement adds 7,733 repair
 buffers, mostly for slew on the 280-bit sample bus and its fanout to 16
 tiles, which gives 17,245 placed cells of its own without taps, under the
 ceiling of 28,000.

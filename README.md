@@ -26,9 +26,9 @@ The table of runs and their records are in runs/.
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +164.5 ps worst setup slack | S1, S2 |
 | hold, FF | no negative slack | tile +9.1 ps, top +5.4 ps | S1, S2 |
 | flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst hold +6.4 ps, worst boundary path +52.6 ps hold | F1 |
-| tile size | about 26,000 cells | 32,863 synthesized | T1 |
-| top size, own logic | about 14,000 cells | 8,924 synthesized | S2 |
-| total size | about 430,000 cells | 534,732 synthesized | T1, S2 |
+| tile size, synthesized | about 33,000 cells | 32,863 | T1, S1 |
+| top size, own logic, synthesized | about 9,000 cells | 8,940 | S2 |
+| total size, placed, taps and fill left out | about 628,000 cells | 628,344 (16 tiles of 37,919 and 21,640 in the top) | S1, S2 |
 | tile utilization at the floorplan | 58% | 57.9% | T1 |
 | tile aspect | about 1.6 tall to 1 wide | 72.576 x 114.48 um, 1.58 | T1 |
 | top outline | about 2:1 | 663.552 x 326.97 um, 2.03 | P1 |
