@@ -59,7 +59,6 @@
       "+test=workload",
       "+test=nominal",
       "+test=gaps",
-      "+test=late_tail",
       "+test=overrun",
       "+test=adapt",
       "+test=registers",
@@ -67,7 +66,8 @@
       "+test=fabric_reset",
       "+test=ahb",
       "+test=noise",
-      "+test=ties"
+      "+test=ties",
+      "+test=residual"
     ],
     "timescale": "1ns/1ps"
   },

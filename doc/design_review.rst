@@ -196,6 +196,27 @@ at its cause before the closing run.
        die to the east edge, and the top's abstract leaves the bands open.
      - floorplan check of the routed top (free M6 bands), which fails on the
        layout of run S2
+   * - L3
+     - No run made a core-register access in the first fabric cycle after
+       core_rst_n rises, and the testbench notes said the ERROR window after
+       a core reset was unbounded while the interface bounded it.
+     - moderate
+     - The interface states the window's opening and its end bound (7
+       core_clk plus 2 fab_clk cycles after the rise) and the outcome of an
+       access at the first edge after the rise (ERROR, no effect). The bench
+       makes that access after a long and a ten-cycle reset in mid-traffic,
+       and fails any ERROR after the bound or after a normal response.
+     - ``core_reset``; ``fabric_reset`` (access at the first edge after the
+       release)
+   * - L4
+     - The tile mutant that ignores bit 1 of a residual in the test for a
+       negative residual raises one candidate's metric from 49 to 63 when its
+       residual is -14, and no run made that candidate decide.
+     - minor
+     - A directed run repeats beats whose level-3 samples lie 14 low, so
+       that candidate decides eight times a window in every engine. The
+       design is unchanged.
+     - ``residual``, which catches the mutant
    * - L5
      - The plan said the ACS loop and candidate stage were built in LVT and
        a tile drew about 8 mW, and the sizes compared synthesized counts with

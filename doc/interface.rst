@@ -3,15 +3,15 @@ Saintes-MLSD interface
 
 This is what is seen at the ports and registers of ``mlsd`` and of its tile
 ``mlsd_tile``. The algorithm, the window rules and the latency are in the
-specification (doc/plan.rst). Times are in cycles of the named clock, and a
+Saintes-MLSD specification. Times are in cycles of the named clock, and a
 signal is sampled at the rising edge.
 
 Top ports
 ---------
 
-=============  ====  =====  ======  ===========================================
+=============  ====  =====  ======  =============================================
 port           dir   width  domain  function
-=============  ====  =====  ======  ===========================================
+=============  ====  =====  ======  =============================================
 core_clk       in    1      core    core clock, 1.25 ns
 core_rst_n     in    1      core    asynchronous core reset, low active
 fab_clk        in    1      fabric  AHB clock HCLK, 2.5 ns
@@ -36,7 +36,7 @@ scan_en        in    1      test    scan shift enable
 test_mode      in    1      test    scan test mode
 scan_in        in    35     test    chain inputs
 scan_out       out   35     test    chain outputs
-=============  ====  =====  ======  ===========================================
+=============  ====  =====  ======  =============================================
 
 ``fec_data`` is zero whenever ``fec_valid`` is low, so every output bit is
 defined in every cycle. ``hrdata`` is zero except in the last cycle of an
@@ -97,28 +97,55 @@ hprot are not used, and bursts are taken as a sequence of single transfers.
 An ERROR response has two cycles, as AHB-Lite requires: hresp high with
 hreadyout low, then hresp high with hreadyout high.
 
-=====================================  ===================================================
-transfer                               response
-=====================================  ===================================================
-read of ID, or any unmapped address    OKAY with no wait state (unmapped reads give 0)
-write of ID, RO registers or unmapped  OKAY with no wait state, no effect
-read of a core register                OKAY once the shadows are valid; wait states before
-write of CTRL, COEF or STEP            wait states until the core acknowledges, then OKAY
-any core-register access in core reset ERROR, also for writes to APPLIED, BEATS, DROPS, LATE
-wrong size or alignment                ERROR
-=====================================  ===================================================
+======================================  =====================================================
+transfer                                response
+======================================  =====================================================
+read of ID, or any unmapped address     OKAY with no wait state (unmapped reads give 0)
+write of ID, RO registers or unmapped   OKAY with no wait state, no effect
+read of a core register                 OKAY once the shadows are valid; wait states before
+write of CTRL, COEF or STEP             wait states until the core acknowledges, then OKAY
+any core-register access in core reset  ERROR, also for writes to APPLIED, BEATS, DROPS, LATE
+wrong size or alignment                 ERROR
+======================================  =====================================================
 
 The rows are taken in the order of this table from the bottom up, so a wrong
 size always gives ERROR and a core reset takes precedence over the rules for
-read-only registers. The fabric learns of a core reset through a synchronizer.
-It answers ERROR from at most three fab_clk cycles after the core's internal
-reset is asserted until at most 16 core_clk cycles after core_rst_n rises
-(12 after the internal reset is released), so that even the shortest core
-reset is seen. Software waits 20 core_clk cycles after releasing the core
-before its first core-register access. A
-core-register access that starts in the first two fab_clk cycles after the
-core enters reset can still complete with OKAY and a value from before the
-reset.
+read-only registers.
+
+Access timing around resets
+---------------------------
+
+The core reports itself up to the slave three core_clk cycles after its
+internal reset is released, and the slave sees that report through a two-flop
+synchronizer in the fabric domain. Core-register accesses are therefore
+answered with ERROR in a window that opens and closes later than the reset.
+It opens at most 3 core_clk cycles plus 3 fab_clk cycles after core_rst_n
+falls and closes at most 7 core_clk cycles plus 2 fab_clk cycles after
+core_rst_n rises (the end bound), counted to the rising fab_clk edge at which
+the access starts. With the functional clocks these bounds are 9 and 11
+core_clk cycles. Every core reset opens the window, even a pulse shorter than
+a cycle.
+
+=========================================  ===================================================
+access start, against core_rst_n           response to a core-register access
+=========================================  ===================================================
+after the fall, before the window opens    a read can end OKAY with a value from before the
+                                           reset, and an access still waiting when the window
+                                           opens ends with ERROR
+inside the window, core_rst_n low          ERROR, no effect
+first rising fab_clk edge after the rise   the two-cycle ERROR with hrdata 0 and no effect, if
+                                           core_rst_n was low for longer than the window takes
+                                           to open
+later, up to the end bound                 ERROR or the normal response, and no access gets
+                                           ERROR after the first normal response
+after the end bound                        never ERROR: wait states until the shadows hold a
+                                           copy taken after the reset (read) or until the core
+                                           acknowledges (write), then OKAY
+=========================================  ===================================================
+
+Software that waits beyond the end bound after releasing the core never sees
+ERROR from that reset. A fabric reset opens no window, and a transfer at the
+first rising fab_clk edge after fab_rst_n rises is accepted.
 
 Where requests meet
 -------------------
@@ -145,9 +172,9 @@ write and a beat in the same core cycle              the write applies from the 
 Tile ports
 ----------
 
-=============  ====  =====  ==================================================
+=============  ====  =====  ======================================================
 port           dir   width  function
-=============  ====  =====  ==================================================
+=============  ====  =====  ======================================================
 core_clk       in    1      core clock
 rst_n          in    1      synchronous reset, low active, registered
 smp_data       in    280    the beat on the sample bus
@@ -161,8 +188,8 @@ dec_data       out   80     precoded decisions P of symbols 0 to 39, 2 bits each
 dec_valid      out   1      a window's readout; dec_data is zero when low
 scan_en        in    1      scan shift enable
 scan_in        in    2      chain inputs
-scan_out       out    2     chain outputs
-=============  ====  =====  ==================================================
+scan_out       out   2      chain outputs
+=============  ====  =====  ======================================================
 
 Every tile input but core_clk and scan_en is registered at the tile edge, and
 dec_data and dec_valid leave from registers. The strobes of one beat arrive

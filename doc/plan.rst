@@ -9,7 +9,7 @@ the FEC. It is built in ASAP7 for 800 MHz at the SS corner (0.63 V, 100 C) as
 top level (``mlsd``) that schedules windows, reorders and decodes the output,
 adapts the channel target and holds the AHB-Lite registers. There are no
 macros. The ports and registers are specified in the interface description
-(doc/interface.rst). The bit-exact reference model (model/) follows this
+(Saintes-MLSD interface). The bit-exact reference model (model/) follows this
 document and is the reference of the testbench.
 
 Signal model
@@ -657,7 +657,7 @@ Verification
 
 The self-checking top-level testbench (tb/) compares every output cycle of
 ``fec_valid`` and ``fec_data`` with the reference model, including zero data
-when idle. Its runs are listed in the testbench's own notes (tb/README.rst).
+when idle. Its runs are listed in the testbench's own notes.
 The sustained workload runs at 64 beats in every 65 cycles and prints the
 figures that the limits read (symbols per cycle, dropped windows, latency and
 its spread, window symbols).

@@ -91,7 +91,7 @@ static IR drop                  1.52% (limit 2%)
 ==============================  ======================
 
 The static drop is fed over the top's M9 straps with ideal supplies, since
-the package's bumps are not known to this block (doc/integration.rst).
+the package's bumps are not known to this block (integration notes).
 
 Flat timing and level figures (F1)
 ----------------------------------

@@ -10,10 +10,14 @@ package mlsd_channel_pkg;
     BEAT_QUIET_START,
     BEAT_STEER,
     BEAT_HEAD,
-    BEAT_RANDOM_HEAD
+    BEAT_RANDOM_HEAD,
+    BEAT_RESIDUAL,
+    BEAT_RANDOM_RESIDUAL
   } beat_kind_t;
 
   localparam int HEAD_SAMPLES = 12;
+  localparam int MOTIF_SYMBOLS = 5;
+  localparam int RANDOM_RESIDUAL_SYMBOL = 20;
 
   class mlsd_channel;
 
@@ -30,10 +34,15 @@ package mlsd_channel_pkg;
     int noise_2;
     int sent_bits[SYMBOLS];
     int sent_p[SYMBOLS];
+    logic [79:0] sent_word;
 
     // head of the tie beats, whose other samples are zero
     int head[HEAD_SAMPLES];
     int head_span;
+
+    // levels of the residual beats, and the offset of the last sample of each motif
+    int motif[MOTIF_SYMBOLS];
+    int residual;
 
     function new(bit [31:0] seed);
       state = seed ^ 32'h9E3779B9;
@@ -48,6 +57,8 @@ package mlsd_channel_pkg;
       noise_2 = 0;
       head = '{default: 0};
       head_span = 12;
+      motif = '{0, 0, 1, 2, 3};
+      residual = -14;
       void'(next());
     endfunction
 
@@ -95,14 +106,29 @@ package mlsd_channel_pkg;
       int g;
       int p;
       int y;
+      int path[3];
+      int offset;
       if (kind == BEAT_HEAD || kind == BEAT_RANDOM_HEAD)
         return tie_beat(kind);
+      if (kind == BEAT_RANDOM_RESIDUAL) begin
+        foreach (path[k])
+          path[k] = uniform(0, 3);
+        offset = uniform(-14, -1);
+      end
       for (int i = 0; i < SYMBOLS; i++) begin
         bits = uniform(0, 3);
         g = bits[1] ? (bits[0] ? 2 : 3) : (bits[0] ? 1 : 0);
         p = (g - last_p + 4) % 4;
+        if (kind == BEAT_RESIDUAL)
+          p = motif[i % MOTIF_SYMBOLS];
+        if (kind == BEAT_RANDOM_RESIDUAL && i > RANDOM_RESIDUAL_SYMBOL - 3 && i <= RANDOM_RESIDUAL_SYMBOL)
+          p = path[i - RANDOM_RESIDUAL_SYMBOL + 2];
         y = 16 * (16 * p - 24) + isi * (16 * last_p - 24) + noise_sample();
         y = (y + 8) >>> 4;
+        if (kind == BEAT_RESIDUAL && i % MOTIF_SYMBOLS == MOTIF_SYMBOLS - 1)
+          y += residual;
+        if (kind == BEAT_RANDOM_RESIDUAL && i == RANDOM_RESIDUAL_SYMBOL)
+          y += offset;
         if (kind == BEAT_STEER) begin
           p = 0;
           y = (16 * -24 + isi * (i == 0 ? 8 : -24) + 8) >>> 4;
@@ -122,6 +148,8 @@ package mlsd_channel_pkg;
         data[7 * i +: 7] = y[6:0];
         sent_bits[i] = bits;
         sent_p[i] = p;
+        g = (p + last_p) % 4;
+        sent_word[2 * i +: 2] = {g[1], g[1] ^ g[0]};
         last_p = p;
       end
       return data;

@@ -23,6 +23,7 @@ module mlsd_tb;
     logic resp;
     int waits;
     bit done;
+    realtime start;
   } transfer_t;
 
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -111,6 +112,7 @@ module mlsd_tb;
   int failures;
   longint beat_cycles[$];
   longint output_cycles[$];
+  logic [79:0] sent_words[longint];
 
   // traffic
   traffic_t traffic;
@@ -129,6 +131,7 @@ module mlsd_tb;
   logic [31:0] last_applied;
 
   // bus master and monitor
+  realtime core_rise_time;
   transfer_t bus[$];
   int max_waits;
   bit monitor_data;
@@ -198,6 +201,7 @@ module mlsd_tb;
       eq_valid = 1;
       eq_data = data;
       if (cycle + 1 >= accept_cycle) begin
+        sent_words[model.beat_count()] = channel.sent_word;
         model.push_beat(cycle + 1, data);
         beat_cycles.push_back(cycle + 1);
       end
@@ -380,6 +384,7 @@ module mlsd_tb;
 
   task automatic core_reset_rise();
     core_rst_n = 1;
+    core_rise_time = $realtime;
     accept_cycle = cycle + 5;
   endtask
 
@@ -410,6 +415,7 @@ module mlsd_tb;
     t.resp = 'x;
     t.waits = 0;
     t.done = 0;
+    t.start = 0;
     return t;
   endfunction
 
@@ -446,6 +452,7 @@ module mlsd_tb;
     int address_index;
     int data_index;
     bit ready;
+    realtime edge_time;
     address_index = 0;
     data_index = -1;
     if (!aligned)
@@ -455,8 +462,11 @@ module mlsd_tb;
         break;
       drive_address(address_index < bus.size() ? address_index : -1);
       hwdata = data_index >= 0 && bus[data_index].write ? bus[data_index].wdata : junk.next();
+      edge_time = $realtime + fab_period_ns / 2;
       #(fab_period_ns / 2 - 0.1);
       ready = hready === 1'b1;
+      if (ready && address_index < bus.size())
+        bus[address_index].start = edge_time;
       if (data_index >= 0) begin
         if (ready) begin
           bus[data_index].rdata = hrdata;
@@ -704,6 +714,9 @@ module mlsd_tb;
   endtask
 
   task automatic test_gaps();
+    late_tail_phase();
+
+    // random admissible gaps
     channel.configure(11, 8, 0, 64);
     core_write(REG_COEF, coef(11, 16, 0));
     core_sync();
@@ -711,7 +724,8 @@ module mlsd_tb;
     wait_cycles(1600);
   endtask
 
-  task automatic test_late_tail();
+  // first in its run, so that the late count starts at zero
+  task automatic late_tail_phase();
     int gaps[6] = '{51, 52, 51, 100, 60, 51};
     channel.configure(8, 0, 0, 8);
     core_write(REG_COEF, coef(8, 0, 0));
@@ -841,7 +855,7 @@ module mlsd_tb;
   endtask
 
   // beats of one kind at 64 in every 65 cycles, then idle
-  task automatic tie_phase(beat_kind_t kind, int beats, output longint first);
+  task automatic script_phase(beat_kind_t kind, int beats, output longint first);
     first = model.beat_count();
     for (int i = 0; i < beats; i++) begin
       script_add(1, kind);
@@ -875,22 +889,55 @@ module mlsd_tb;
     // every branch into a state ties, so the lowest predecessor decides
     channel.head = '{default: 0};
     core_write(REG_COEF, coef(0, 0, 0));
-    tie_phase(BEAT_HEAD, 130, first);
+    script_phase(BEAT_HEAD, 130, first);
     expect_all_two(first, 130, "predecessor ties");
 
     // full prediction holds each state on its level, so states 1 and 2 tie at the readout
     core_write(REG_COEF, coef(0, 31, 0));
-    tie_phase(BEAT_HEAD, 130, first);
+    script_phase(BEAT_HEAD, 130, first);
     expect_all_two(first, 130, "final state ties");
 
     // best state 2 and second state 0 reach the readout on different survivors
     channel.head = '{0, -1, -8, -3, 5, 12, 6, 11, -5, 3, 5, -4};
-    tie_phase(BEAT_HEAD, 130, first);
+    script_phase(BEAT_HEAD, 130, first);
 
     // random heads leave most survivors unmerged at the readout
     core_write(REG_COEF, coef(4, 31, 0));
-    tie_phase(BEAT_RANDOM_HEAD, 320, first);
+    script_phase(BEAT_RANDOM_HEAD, 320, first);
     expect_model_read(REG_COEF, "COEF after the tie beats");
+  endtask
+
+  // windows but the first and last of a phase that decided the sent symbols
+  function automatic int sent_windows(longint first, int beats);
+    slot_t expected;
+    int count;
+    count = 0;
+    for (longint n = first + 1; n < first + beats - 1; n++) begin
+      expected = model.slot(model.cycle_of[n] + LATENCY);
+      if (expected.valid === 1'b1 && expected.data === sent_words[n])
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic test_residual();
+    longint first;
+    int count;
+    channel.configure(15, 0, 0, 0);
+    core_write(REG_COEF, coef(15, 0, 0));
+
+    // levels 0 0 1 2 3 over and over, every level 3 sample 14 low, so the
+    // candidate from state 2 (after state 1) into state 3 with residual -14 wins
+    script_phase(BEAT_RESIDUAL, 130, first);
+    count = sent_windows(first, 130);
+    if (count != 128)
+      fail($sformatf("residual -14 into state 3: %0d of 128 windows decided the sent symbols, planned all", count));
+
+    // three random levels at symbol 20 and a residual from -14 to -1 on the last
+    script_phase(BEAT_RANDOM_RESIDUAL, 320, first);
+    count = sent_windows(first, 320);
+    $display("residual: %0d of 318 windows with a random residual decided the sent symbols", count);
+    expect_model_read(REG_COEF, "COEF after the residual beats");
   endtask
 
   task automatic test_registers();
@@ -964,6 +1011,54 @@ module mlsd_tb;
     expect_beats_recent(what);
   endtask
 
+  // a core-register access at the first fab_clk edge after the release, then reads back to back;
+  // called at a falling fab_clk edge, and the release follows after lead_ns
+  task automatic release_with_access(transfer_t first, real lead_ns, string what);
+    real bound_ns;
+    real elapsed;
+    real last_error;
+    bit open;
+    int after;
+    bus = {first, transfer(0, REG_CTRL), transfer(0, REG_STEP), transfer(0, REG_COEF), transfer(0, REG_APPLIED),
+           transfer(0, REG_CTRL), transfer(0, REG_STEP), transfer(0, REG_COEF)};
+    fork
+      ahb_run(1);
+      begin
+        #(lead_ns);
+        core_reset_rise();
+      end
+    join
+    write_pending = 0;
+
+    // ERROR only at the start of the sweep and within the bound, then OKAY with the reset values
+    bound_ns = 7 * period_ns + 2 * fab_period_ns;
+    if (bus[0].resp !== 1'b1 || bus[0].waits != 1 || bus[0].start - core_rise_time > fab_period_ns)
+      fail($sformatf("%s: first access gave resp %b after %0d wait states, %0.3f ns after the release, expected the two-cycle ERROR at the first edge",
+                     what, bus[0].resp, bus[0].waits, bus[0].start - core_rise_time));
+    model.update(cycle, cycle);
+    open = 0;
+    after = 0;
+    last_error = 0;
+    foreach (bus[i]) begin
+      elapsed = bus[i].start - core_rise_time;
+      if (elapsed > bound_ns)
+        after++;
+      if (bus[i].resp === 1'b1 && !open && elapsed <= bound_ns) begin
+        last_error = elapsed;
+        continue;
+      end
+      open = 1;
+      if (bus[i].resp !== 1'b0)
+        fail($sformatf("%s: access %0d to 0x%03h, %0.3f ns after the release, gave resp %b outside the ERROR window of %0.3f ns",
+                       what, i, bus[i].address, elapsed, bus[i].resp, bound_ns));
+      else if (!bus[i].write && bus[i].rdata !== model.register_value(bus[i].address))
+        fail($sformatf("%s: read 0x%03h after the ERROR window gave %h, expected %h", what, bus[i].address, bus[i].rdata, model.register_value(bus[i].address)));
+    end
+    if (after == 0)
+      fail($sformatf("%s: no access started after the ERROR window", what));
+    $display("core_reset: %s, last ERROR started %0.3f ns after the release, bound %0.3f ns", what, last_error, bound_ns);
+  endtask
+
   task automatic test_core_reset();
     logic resp;
     logic [31:0] data;
@@ -1002,10 +1097,19 @@ module mlsd_tb;
       fail($sformatf("BEATS read in core reset gave resp %b", resp));
     expect_quick(0, REG_ID, ID_VALUE, "ID in core reset");
     wait_cycles(20);
-    core_sync();
-    core_reset_rise();
-    wait_cycles(24);
+    @(negedge fab_clk);
+    release_with_access(transfer(0, REG_CTRL), 0.0, "CTRL read at the release");
     expect_defaults("registers after a core reset");
+    core_write(REG_COEF, coef(9, 19, 0));
+    wait_cycles(150);
+
+    // released half a nanosecond after a falling fab_clk edge, in the other core_clk phase
+    core_sync();
+    core_reset_fall();
+    wait_cycles(10);
+    @(negedge fab_clk);
+    release_with_access(transfer(1, REG_STEP, 32'h00400040), 0.5, "STEP write at the release");
+    expect_defaults("registers after a write at the release");
     core_write(REG_COEF, coef(9, 19, 0));
     wait_cycles(150);
 
@@ -1263,7 +1367,6 @@ module mlsd_tb;
       "workload": test_workload();
       "nominal": test_nominal();
       "gaps": test_gaps();
-      "late_tail": test_late_tail();
       "overrun": test_overrun();
       "adapt": test_adapt();
       "registers": test_registers();
@@ -1272,6 +1375,7 @@ module mlsd_tb;
       "ahb": test_ahb();
       "noise": test_noise();
       "ties": test_ties();
+      "residual": test_residual();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -48,14 +48,14 @@ The table of runs and their records are in runs/.
 The RTL is frozen at commit 98eb2d3. The die is 663.552 x 326.97 um with the
 core 1.08 um inside it, and the tile is 72.576 x 114.48 um, 8,308.5 um2, of
 which its 4,756 um2 of cells after the scan swap fill 58% of the core
-(doc/plan.rst, Floorplan). After the freeze an RTL change needs a reason
+(Saintes-MLSD specification, Floorplan). After the freeze an RTL change needs a reason
 from a report, a review or a failing test.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| doc/ | specification (plan.rst), interface, design review, integration notes, layout pictures |
+| doc/ | specification, interface, design review, integration notes, layout pictures |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model |
 | tb/ | self-checking top-level testbench, scan shift and four-state checks |
