@@ -106,3 +106,16 @@ and fill.
      - not applicable
      - not applicable
      - ``top_signoff.rst``
+   * - P3
+     - mlsd
+     - 9f89a26
+     - routed, ECO stage
+     - +141.1
+     - 0
+     - +11.8 (FF)
+     - 557 edges over the derated capacity, none short of tracks
+     - 0 router violations; decks not run
+     - not recorded
+     - not recorded
+     - ``top_margins.rst``
+
