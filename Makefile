@@ -76,6 +76,7 @@ early-tile: $(TILE)/place.def
 include tools/equiv.mk
 
 -include flow/top.mk
+-include flow/views.mk
 
 # continuous integration: each step runs, the failures are counted
 .PHONY: ci bench-top bench-tile
@@ -293,10 +294,32 @@ pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(TOP)/final.png
 	cp $(TOP)/place.png doc/images/mlsd_place.png
 	cp $(TOP)/final.png doc/images/mlsd_final.png
 
-# the whole sign-off of both levels from a clean build, and the project's own checks
-.PHONY: signoff
+# the whole sign-off of both levels from a clean build, and the project's own checks; every
+# part runs, and any failure fails the target
+.PHONY: signoff release
 SIGNOFF_CORES ?= 12
-signoff: gds-tile views-tile gds-top
-	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/mlsd.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory scan-sim xcheck flat-timing level-figures
+SIGNOFF_OPTIONS ?=
+OWN_CHECKS = check-floorplan check-routed scan-sim xcheck flat-timing level-figures
+signoff: gds-tile gds-top views
+	@status=0; \
+	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/mlsd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# the same with the release bars, recording the figures in runs/signoff.csv
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS="--release --record"
+
+# a later change: eco/NAME.patch applied to a copy of the committed files
+.PHONY: eco-copy
+eco-copy:
+	@test -n "$(ECO)" -a -f "eco/$(ECO).patch" || { echo "eco-copy: give ECO=NAME for eco/NAME.patch"; exit 1; }
+	rm -rf $(BUILD)/eco/$(ECO)
+	mkdir -p $(BUILD)/eco/$(ECO)
+	git archive HEAD | tar -x -C $(BUILD)/eco/$(ECO)
+	patch -d $(BUILD)/eco/$(ECO) -p1 < eco/$(ECO).patch
+
