@@ -299,7 +299,7 @@ pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(TOP)/final.png
 .PHONY: signoff release
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS = check-floorplan check-routed scan-sim xcheck flat-timing level-figures
+OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures
 signoff: gds-tile gds-top views
 	@status=0; \
 	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
