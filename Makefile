@@ -310,9 +310,10 @@ signoff: gds-tile gds-top views
 	done; \
 	exit $$status
 
-# the same with the release bars, recording the figures in runs/signoff.csv
+# the same with the release bars, which compare the figures with runs/signoff.csv; that record
+# is written beforehand by a run of its own, make signoff SIGNOFF_OPTIONS=--record
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
 
 # a later change: eco/NAME.patch applied to a copy of the committed files
 .PHONY: eco-copy
