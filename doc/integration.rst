@@ -1,74 +1,262 @@
 Integration notes
 =================
 
-The detector is delivered as the top level ``mlsd`` with 16 copies of the
-hardened tile ``mlsd_tile``. Both levels are built by ``make`` from the
-committed files into build/, which is not part of the repository.
+The detector is delivered as the hard block ``mlsd``, one for each receive
+lane, with 16 copies of the hardened tile ``mlsd_tile`` inside it. Both levels
+are built by ``make`` from the committed files into build/, which is not part
+of the repository. The figures below come from run R1 (runs/).
 
 Hand-off views
 --------------
 
-==========================  =================================  ====================
-view                        tile (build/mlsd_tile/)            top (build/mlsd/)
-==========================  =================================  ====================
-layout                      final.gds                          final.gds, tiles merged
-abstract                    views/mlsd_tile.lef                not built yet
-timing                      views/mlsd_tile_SS.lib, _TT, _FF   not built yet
-netlist                     final.v, views/mlsd_tile.v         final.v
-parasitics                  written by the sign-off run        written by the sign-off run
-constraints                 sdc/mlsd_tile.func.sdc, .shift     sdc/mlsd.func.sdc, .shift
-==========================  =================================  ====================
+``make views`` builds every view of both levels from the final database of
+each level, after the ECO stage. ``make check-views`` compares the abstracts
+and timing views with the layouts (Checks of the views).
 
-Each timing view of the tile is written in a session with only its own corner
-loaded, from a copy of the tile's functional constraints without
-set_driving_cell, since a driver on the clock port would count into every
-arc. The sign-off runs extract the parasitics afresh and keep them under
-build/signoff/NAME/.
+===========  ===============================  ===============================
+view         tile (build/mlsd_tile/)          top (build/mlsd/)
+===========  ===============================  ===============================
+layout       final.gds                        final.gds, tiles merged
+abstract     views/mlsd_tile.lef              views/mlsd.lef
+timing       views/mlsd_tile_SS.lib, TT, FF   views/mlsd_SS.lib, TT, FF
+netlist      views/mlsd_tile.v                views/mlsd.v
+parasitics   views/mlsd_tile_SS.spef, FF      views/mlsd_SS.spef, FF
+constraints  views/views.sdc (func)           views/mlsd.func.sdc, .shift.sdc
+===========  ===============================  ===============================
 
-The top's abstract and timing views are not built, since the top is the last
-level of this block. A chip that instantiates ``mlsd`` reads its netlist, its
-layout and its constraints.
+Each timing view is written in a session with only its own corner loaded, so
+that no view takes another corner's clock-to-output, and from the functional
+constraints without set_driving_cell, since a driver on the clock port would
+count into every arc. The kit has one set of extraction rules, so the slow and
+fast parasitics are the same extraction. The SDC views are the project's
+constraints without the port drivers, and they source the sign-off command's
+helper for the mean clock arrival (``at_mean_arrival``).
 
-Tile boundary
--------------
+The top's abstract has its signal pins on the west, east and south edges as
+placed, and its supply pins on the M9 straps. It is closed on M1 to M5 and M7
+over the whole die, and on M6 outside the tiles' free bands. M8 is closed
+where its straps run. The M6 bands are open from the west edge of the die to
+the east edge (Free M6 bands).
 
-Every tile port but core_clk and scan_en is registered at the tile edge.
-The tile's functional port budgets are 700 ps of the 1,250 ps period on both
-inputs and outputs, with a minimum of 0 ps, counted from the mean clock
-arrival at the tile's registers (the specification's tile port budgets). Its
-clock insertion delay is about 208 ps at SS and 123 ps at FF from the clock
-pin, and the top's tree must balance its spine ranks against that delay, not
-against the tile's clock pin.
+Pin map
+-------
 
-All signal pins are on M5 on the spine edge of the tile. The supply pins are
-the tile's M6 straps. A third of the M6 tracks over the tile, in four
-horizontal bands, carries no tile metal, and the top may route there. The
-abstract obstructs M1 to M5 everywhere and M6 outside the bands.
+==============================  =====  ======  ======================  =========================
+ports                           edge   layer   span (um)               notes
+==============================  =====  ======  ======================  =========================
+eq_data[279:0], eq_valid        west   M4, M6  y 124.6 to 145.6        in the spine's height
+fec_data[79:0], fec_valid       east   M4, M6  y 142.5 to 151.7        in the spine's height
+core_clk                        south  M5      x 331.788               middle of channel 3
+h*, fab_clk, fab_rst_n,         south  M5, M7  x 327.7 to 335.9        mouth of channel 3
+core_rst_n
+scan_in[34:0], scan_en          south  M5, M7  x 244.8 to 252.9        mouth of channel 2
+scan_out[34:0], test_mode       south  M5, M7  x 410.6 to 418.8        mouth of channel 4
+VDD, VSS                        top    M9      16 straps each          1.6 um, pitch 41.472 um
+==============================  =====  ======  ======================  =========================
 
-Supplies and drop
------------------
+Channel k lies between tile columns k and k + 1 of the lower row. The south
+ports run up their channels to the spine, and no top signal crosses a tile.
 
-The tile has one supply pair, VDD and VSS. Its own static drop is at most 1%
-of 0.63 V, and the top's at most 2%, so that the two levels add up to at most
-3%. The top feeds its M8 and M9 mesh over all its top straps. The bump pitch
-of the package is not known to this block, so the top's drop is an estimate
-until the chip feeds the mesh at its real bumps.
+Port timing
+-----------
 
-Scan
+Port delays count from the mean clock arrival at the registers of the port's
+clock. Every input is driven by BUFx2_ASAP7_75t_R and every output loaded with
+10 fF. In shift mode every port has 4 ns on the 10 ns shift clocks.
+
+=============================  ======  ============  =============  =========
+ports                          clock   input delay   output delay   min delay
+=============================  ======  ============  =============  =========
+eq_data, eq_valid              core    450 ps                       0
+fec_data, fec_valid            core                  600 ps         0
+h*, fab_rst_n                  fabric  1,100 ps      1,100 ps       0
+scan_in, scan_out 0 to 33      core    100 ps        100 ps         0
+scan_in, scan_out 34           fabric  100 ps        100 ps         0
+=============================  ======  ============  =============  =========
+
+core_rst_n is bounded by set_max_delay of 1,250 ps with the clock latency
+ignored and no hold check. The scan ports carry no function in the functional
+mode, so their 100 ps only keeps their paths timed.
+
+The clock arrivals at each level's own registers, from its clock pin, are
+given below as the mean and the spread from the earliest to the latest
+(run R1).
+
+=========  =====  ===================  ===================
+level      clock  mean, SS / FF        spread, SS / FF
+=========  =====  ===================  ===================
+tile       core   209.4 / 123.3 ps     25.6 / 17.0 ps
+top        core   450.6 / 282.6 ps     33.0 / 16.1 ps
+=========  =====  ===================  ===================
+
+The top's tree balances its spine registers against the tiles' internal
+insertion delay, which the tile's timing views state, and not against the
+tile's clock pin.
+
+Power
+-----
+
+The top has one supply pair, VDD and VSS (0.7 V typical, 0.63 V at the slow
+corner), and the chip feeds it on the 16 VDD and 16 VSS straps of M9 (1.6 um
+wide, 41.472 um pitch for each net, running north to south). Below them, M8 straps (1.6 um, 21.6 um pitch) and M7 straps
+(0.544 um, 5.184 um pitch) carry the supply to the spine's rails and to the
+tiles' M6 supply pins.
+
+In the testbench's sustained workload (64 beats in 65 cycles) the detector
+draws 240.9 mW at TT, 13.70 mW of it in each tile (run R1). The
+static drop is shared out as 1% of the supply in the tile and 2% in the top.
+The sign-off run feeds the top over every M9 strap, and gives 1.52% in the
+top and 0.71% in the tile, 2.23% in all.
+
+Bumps
+~~~~~
+
+The package's bumps were modelled on the top's M9 straps, with no
+redistribution layer between them. A bump is a 16 um square pad that feeds
+the strap of its own net under it, at five points along that strap. The
+straps of one net are 41.472 um apart, so a pad covers at most one of them.
+In a checkerboard, where the VSS bumps are offset from the VDD bumps by half
+the pitch in both directions, every bump lands on a strap of its own net only
+when the pitch of each rail is an odd multiple of 41.472 um, so the two
+patterns run are 207.36 um (146.6 um between neighbours, a usual flip-chip
+array) and 124.416 um (88.0 um). Each is centred on the die and moved in x
+onto the nearest VDD strap. The tiles count with their own sign-off power.
+The configurations are generated from the routed top by::
+
+    python3 flow/bump_sources.py --pitch 207.36 --pitch 124.416 --macro mlsd_tile
+
+and each was run with ``signoff run CONFIGURATION --only power,ir -j 4 --out
+OUT`` on the routed top that the release run rebuilds, since the flow has not
+changed since commit 9f89a26.
+
+==============  ===============  ===============  ============================  ============================
+feed            VDD              VSS              configuration                 output
+==============  ===============  ===============  ============================  ============================
+every M9 strap  1.10% (7.7 mV)   1.52% (10.7 mV)  signoff/mlsd.toml             build/signoff/mlsd
+bumps, 207.36   24.8% (174 mV)   27.4% (192 mV)   signoff/mlsd_bumps207.toml    build/signoff/mlsd_bumps207
+bumps, 124.416  5.53% (38.7 mV)  10.2% (71.6 mV)  signoff/mlsd_bumps124.toml    build/signoff/mlsd_bumps124
+==============  ===============  ===============  ============================  ============================
+
+Drops are shares of the 0.7 V typical supply at which the drop is analysed.
+With bumps, most of the drop lies in the M8 and M9 straps that carry the
+current sideways from the bump columns, since both layers have 0.401 ohm per
+square. At 207.36 um the worst drop is in the end tiles of the lower row,
+u_tile_15 on VDD and u_tile_8 on VSS, more than 130 um beyond the last bump
+column of their net. At 124.416 um the worst VSS drop is in u_tile_0, 53 um
+west of the first VSS column. VSS is the worse net with every feed. The drop
+grows roughly as the square of the pitch, so the top's 2% share would need
+about 30 um on each rail, finer than the strap pitch.
+
+No flip-chip pitch meets the top's share with bumps on the M9 straps. A chip
+must either join each net's M9 straps above the block, in a redistribution
+layer or thick top metal that carries the bumps, so that the straps are fed
+along their length as in the sign-off run, or have a stronger top grid in
+the block, which is the next work on this block.
+
+Reset and bring-up
+------------------
+
+The two resets are independent, and each can be applied alone while the other
+domain runs. fab_rst_n is released synchronously to fab_clk, as AHB-Lite
+requires, after at least four fab_clk cycles low, and a transfer in the first
+cycle after its release is accepted. core_rst_n may fall at any time and is
+released through the core reset synchronizer. At power-up both are held low
+until both clocks run. The first beat after core_rst_n rises is sampled at the
+fifth rising core_clk edge with core_rst_n high.
+
+A core-register access in a window after a core reset is answered with ERROR.
+Software waits past the end bound of that window, 7 core_clk cycles plus 2
+fab_clk cycles after core_rst_n rises (the interface description, Access
+timing around resets), before its first core-register access, and then sees
+no ERROR from that reset. The register map is in the interface description,
+Registers.
+
+Test
 ----
 
-Top chains 2t and 2t+1 are tile t's two chains, chains 32 and 33 the top's
-core chains and chain 34 the fabric chain. Each chain is clocked by one clock
-and stays within one level, so no lockup latch is needed. ASAP7's scan flops
-have only an inverted output, so a chain of an odd number of flops inverts
-the shifted data: the 3,275-flop tile chains and the 239-flop fabric chain
-invert, and the 1,610-flop core chains do not.
+The top has 35 scan chains. Chains 2t and 2t+1 are tile t's two chains, passed
+through the top from its ports to the tile and back, chains 32 and 33 are the
+top's core_clk chains and chain 34 its fab_clk chain. Each chain is clocked by
+one clock and stays within one level, so no lockup latch is needed. ASAP7's
+scan flops have only an inverted output, so a chain of an odd number of flops
+inverts the shifted data.
 
-Resets
-------
+==========  ======  =========  ===============  ================
+chains      flops   clock      scan_in          scan_out
+==========  ======  =========  ===============  ================
+0 to 31     3,275   core_clk   scan_in[2t+k]    scan_out[2t+k]
+32, 33      1,610   core_clk   scan_in[32, 33]  scan_out[32, 33]
+34          239     fab_clk    scan_in[34]      scan_out[34]
+==========  ======  =========  ===============  ================
 
-core_rst_n may be asserted asynchronously and is released through the core
-reset synchronizer, and test_mode bypasses that synchronizer's first two
-flops. fab_rst_n must be released synchronously to fab_clk, as AHB-Lite
-requires, and held low for at least four fab_clk cycles. The interface
-description gives what each reset does alone.
+scan_en high shifts every chain, and is held at 0 in the functional mode.
+test_mode high makes core_rst_n bypass the first two flops of the core reset
+synchronizer, so that the reset is controlled from the port during capture.
+The only flops outside the chains are those two flops, the asynchronously
+cleared pair of the core reset synchronizer, since no scan flop of the
+library has an asynchronous clear. The tiles have no flop outside their
+chains.
+
+Free M6 bands
+-------------
+
+A third of the M6 tracks over every tile carries no metal of either level, in
+four bands a tile. The top keeps them free from the west edge of the die to
+the east edge, over the channels and margins too, for the neighbouring lanes'
+sample and decision buses. The routed top of run R1 has no wire, via or
+strap in them (floorplan check of the routed top).
+
+=========  ===================  ==================
+row        band (y, um)         free M6 tracks
+=========  ===================  ==================
+upper      215.456 to 225.184   152
+upper      244.076 to 253.804   152
+upper      272.696 to 282.424   152
+upper      301.316 to 311.044   151
+lower      15.926 to 25.654     152
+lower      44.546 to 54.274     151
+lower      73.166 to 82.894     151
+lower      101.786 to 111.514   151
+=========  ===================  ==================
+
+Later changes
+-------------
+
+A functional change after the release is made as an ECO on the released
+databases. The RTL and testbench change is kept as a patch eco/NAME.patch, and
+``make eco-copy ECO=NAME`` applies it to a copy of the committed files in
+build/eco/NAME. There the changed RTL is synthesized, and the fan-in cones of
+the changed registers are copied into the released routed database of the
+level, where register names match the new netlist. The ECO stage of the flow
+(flow/eco.tcl) then repairs timing and routes the touched nets again. The
+level is signed off with a configuration of its own that includes the same
+locked limits, states the change's own targets, and holds a [frozen] table
+whose start is the released database, keeping the ports, the outline and the
+pins. The script that copies the cones is not written yet, since no change
+has been needed.
+
+The released databases hold no spare cells, so a metal-only change is not
+possible. Spare cells placed before routing, and a [frozen] table that also
+keeps the base layers, would be needed for one.
+
+Checks of the views
+-------------------
+
+``make check-views`` runs one session for each abstract and each timing view
+of both levels, and ``make check-views-fault`` shows that it refuses a tile
+abstract with one pin moved by 0.096 um and a tile timing view with one setup
+arc 20 ps later. The abstract's size, pins, directions and pin shapes must
+equal the database's exactly, the free M6 bands must be open and the closed
+layers closed. Each timing view's setup and hold arcs are compared with the
+routed level's timing at the same corner, from each input at no external
+delay, and its clock-to-output arcs with the arrival at each output, with the
+view's own constraints, extracted parasitics and propagated clocks. The
+tolerance is 2 ps, or 0.5% of an arc over 400 ps. An output's tables count the
+output pin's own capacitance, the port's wire inside the level, into the
+load, as the parent's timer does, so the routed level is timed with the
+table's load less that capacitance. In run R1 setup and hold agreed within
+0.01 ps (0.8 ps at worst) and clock to output within 0.9 ps.
+
+core_rst_n is not compared. The constraints bound it by set_max_delay with the
+clock latency ignored, which a timing model cannot state, and the view gives
+it a plain setup arc. The chip keeps the constraints' bound on that port.

@@ -468,8 +468,8 @@ contains the scan flops, repair and hold buffers and the clock tree, and
 leaves out taps and fill. Repair gives the cells it adds or remaps new names
 without the hierarchy. Each of them is counted with the unit that drives its
 first input, or, behind a port or a tile, with the unit that it drives. The
-counts come from flow/unit_sizes.tcl on the netlists built at commit 662fba3,
-whose RTL and layout scripts are those of runs S1 (tile) and S2 (top).
+counts come from flow/unit_sizes.tcl on the netlists of the release run R1,
+whose tile is that of run S1.
 
 ============================  ======  ========  ===========  ======
 tile unit                     copies  estimate  synthesized  placed
@@ -487,16 +487,16 @@ tile                                  28,800    32,863       37,919
 ============================  ========  ===========  =======
 top unit                      estimate  synthesized  placed
 ============================  ========  ===========  =======
-window scheduler              1,500     694          971
-sample and decision spine     5,000     3,346        9,315
-output stage                  1,000     451          464
-adaptation                    2,500     1,885        2,129
-registers and crossings       3,000     1,558        2,040
-between units                           1,006        6,373
-clock tree                                           348
-top, own logic                13,000    8,940        21,640
+window scheduler              1,500     694          1,027
+sample and decision spine     5,000     3,346        9,084
+output stage                  1,000     451          453
+adaptation                    2,500     1,885        2,414
+registers and crossings       3,000     1,558        1,799
+between units                           1,006        6,767
+clock tree                                           324
+top, own logic                13,000    8,940        21,868
 16 tiles                      460,800   525,808      606,704
-detector                      473,800   534,748      628,344
+detector                      473,800   534,748      628,572
 ============================  ========  ===========  =======
 
 The unit estimates add to 28,800 cells a tile and 13,000 in the top, while the
@@ -508,7 +508,7 @@ engine against about 4,000) and the survivors (1,472 against about 700), whose
 estimate left out. The readout's estimate did not count the engine's control,
 which synthesis merges with the readout. The cells between units are mostly
 the inverters from the spine ranks to the tiles' sample inputs, with their
-slew buffers. The layout adds 12,700 cells to the top's own logic, mostly slew
+slew buffers. The layout adds 12,900 cells to the top's own logic, mostly slew
 buffers on the 280-bit sample bus and its fanout to 16 tiles.
 
 Setting of D
@@ -574,6 +574,25 @@ several horizontal bands between the tile's M6 supply straps, in the same
 place in every tile, so that no part of the tile relies on M5 alone to carry
 supply across a wide band. The top routes on M1 to M7, and M8 and M9 carry
 power only.
+
+The bands are the neighbouring lanes' buses, which run over this lane from
+the west edge of the die to the east edge. The top keeps them free over the
+channels and margins too, and no top signal crosses a tile on M7. Each band
+is 9.728 um tall and centred in a quarter of the tile, so the mirrored lower
+row keeps them in place (run R1, floorplan check of the routed top):
+
+=====  ==================  ==================  ==================  ==============
+band   in the tile (um)    lower row, die      upper row, die      free M6 tracks
+=====  ==================  ==================  ==================  ==============
+1      9.446 to 19.174     15.926 to 25.654    215.456 to 225.184  152, 152
+2      38.066 to 47.794    44.546 to 54.274    244.076 to 253.804  151, 152
+3      66.686 to 76.414    73.166 to 82.894    272.696 to 282.424  151, 152
+4      95.306 to 105.034   101.786 to 111.514  301.316 to 311.044  151, 151
+=====  ==================  ==================  ==================  ==============
+
+Bands are numbered from the bottom of each tile as it stands in the die. The
+die columns give the y range in the top, and the tracks are counted in the
+lower and the upper row, 1,212 in all.
 
 Clock tree
 ----------

@@ -118,4 +118,28 @@ and fill.
      - not recorded
      - not recorded
      - ``top_margins.rst``
+   * - S3
+     - both
+     - dfffc5a
+     - whole sign-off of both levels and every own check, from a clean build, recorded; SIGNOFF PASS at both levels
+     - tile +62.5, top +154.1, flat +50.2
+     - 0
+     - tile +9.1, top +10.7, flat +10.0 (FF)
+     - top: 557 edges over the derated capacity, none short of tracks
+     - 0 router violations; drc passed at both levels
+     - tile 32,863 synthesized, 37,919 placed; top 8,940 synthesized, 21,868 placed
+     - tile 5,170.3; top 3,070.6
+     - ``release.rst``
+   * - R1
+     - both
+     - e9af1fa
+     - release run, make release from a clean clone: SIGNOFF PASS at both levels with the release bars, every own check passing
+     - tile +62.5, top +154.1, flat +50.2
+     - 0
+     - tile +9.1, top +10.7, flat +10.0 (FF)
+     - as S3
+     - 0 router violations; drc passed at both levels
+     - as S3
+     - as S3
+     - ``release.rst``
 
