@@ -294,8 +294,8 @@ pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(TOP)/final.png
 	cp $(TOP)/place.png doc/images/mlsd_place.png
 	cp $(TOP)/final.png doc/images/mlsd_final.png
 
-# the whole sign-off of both levels from a clean build, and the project's own checks; every
-# part runs, and any failure fails the target
+# the whole sign-off of both levels from a clean build, the top's drop with the supply fed at
+# flip-chip bumps, and the project's own checks; every part runs, and any failure fails the target
 .PHONY: signoff release
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
@@ -304,6 +304,8 @@ signoff: gds-tile gds-top views
 	@status=0; \
 	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	signoff run signoff/mlsd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	echo "=== bumps at 124.416 um"; \
+	signoff run signoff/mlsd_bumps124.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mlsd_bumps124 || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \

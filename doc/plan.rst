@@ -614,20 +614,76 @@ layer      use
 M1, M2     cell rails
 M5         vertical straps in the tile, pitch set by the tile's IR analysis
 M6         horizontal straps in the tile outside the free bands; the tile's pins
-M7         top straps that land on the tiles' M6 pins and on the spine
-M8, M9     top mesh, fed from the bumps
+M7         top straps, 0.544 um at 5.184 um a net, on the tiles' M6 pins and the spine
+M8         top straps, horizontal, 2 um at a 3 um step, nets alternating
+M9         top straps, vertical, 2 um at a 3 um step, nets alternating; the bump layer
 =========  ======================================================================
 
 The static IR drop is shared out as at most 1% in the tile and 2% at the top,
-3% in all, since the drops of the two levels add.
+3% in all, since the drops of the two levels add. The top's share holds with
+the supply fed at the package's bumps, which stand on the top's M9 straps in
+a checkerboard of 124.416 um on each rail (88 um between neighbours),
+centred on the die.
 
 A tile draws 13.7 mW in the testbench's sustained workload (run S1), and the
-whole detector 240.5 mW with its 16 tiles (run S2). This is above the first
+whole detector 240.9 mW with its 16 tiles (run R1). This is above the first
 plan's figure of about 8 mW, which was made for a tile of about 26,000 cells,
 because the routed tile has 37,919 cells, 28% of them LVT, which leak more
 than RVT (Units and sizes). The M5 pitch was set from the placed tile's own
 analysis at 12.7 mW (run T1), and the routed tile's static drop at 13.7 mW is
 0.71% (run S1).
+
+Top grid
+~~~~~~~~
+
+Each rail carries 344 mA at 0.7 V: 19.6 mA into each tile and 31 mA into the
+top's own cells. Inside a tile the current density is 2.36 A/mm2, and in the
+spine 0.55 A/mm2. The centred checkerboard puts 15 bumps of each rail on the
+die at 124.416 um, 23 mA a bump, and 6 at 207.36 um, 57 mA a bump.
+
+M7, M8 and M9 have 0.401 ohm per square, a V7 cut 8.2 ohm and a V8 cut 6.3
+ohm, as the sign-off analysis takes them. The first grid had 1.6 um straps on
+M8 (21.6 um a net) and M9 (41.472 um a net), 5.4 and 10.4 ohm per square for
+each net. With bumps at 124.416 um it dropped 10.2% on VSS and 5.5% on VDD,
+and the drop lay in those two layers. On the path from the worst tile to its
+bump, M9 took 49% and M8 43% of the drop on VSS, and M9 62% and M8 26% on
+VDD. M7 took 2% and 11%, the vias under 1% (run G0).
+
+The deck allows M8 and M9 wires up to 2 um wide, and long wires must stand
+1 um apart. The straps are therefore 2 um wide at a 3 um step, which covers
+two thirds of each layer, and the nets alternate, 1.20 ohm per square a net,
+4.5 times less than before on M8 and 8.7 times on M9. A bump's 16 um pad
+lands on two or three straps of its own net. At each crossing of the same
+net, V8 is an array of 17 by 18 cuts at a 0.114 um pitch (0.02 ohm), and V7
+from an M8 strap to an M7 strap one of 26 by 7 cuts at 0.078 um (0.05 ohm).
+The M7 straps keep their width and pitch.
+
+The centred checkerboard leaves 114 um between the outermost ground column
+and the west edge of the die, and between the outermost power column and the
+east edge. There the current of that net flows sideways to its bumps on M8
+alone, since M7 and M9 run north to south. The sign-off analysis takes a tile
+at its centre, 72 um from that column, where a strip of M8 with sheet
+resistance R drops J R (L d - d^2 / 2) with L = 114 um and d = 72 um: 15.9 mV
+(2.3%) at 1.20 ohm per square, more than the top's share. In these two edge
+zones every other strap of the other net is therefore given to the net that
+lacks a column, so it has three M8 straps in four there (0.80 ohm per square,
+10.6 mV), and the other net, whose column lies inside the zone, keeps one in
+four. The rows are cut 1 um apart at the zone's edge.
+
+The M7 straps end at their last via down to the rails or the tiles, so the
+dense M8 straps take no M7 track. The M7 straps are 7,496 um shorter in all
+than before, and the router finds 6.0% more M7 capacity. M8 and M9 carry no
+signal, and M6 is not touched, so the free bands stay as they were.
+
+Three grids were judged at the bump pattern (runs G1 to G3). The last one is
+kept: 1.54% on VDD and 2.36% on VSS, against 2.02% and 2.89% with alternating
+straps alone. The VSS figure misses the top's share. Of the 16.5 mV at the
+worst tile (u_tile_8, in the west zone), M8 and M9 take 10.8 mV, and the
+M7 straps over the tile and its M6 pins 4.8 mV, since the analysis feeds a
+hardened block at the middle of each pin shape, 2.8 um from the nearest VSS
+strap of M7 (run G3). A redistribution layer above M9, or a bump column of
+each net near each edge of the die, would remove the edge zones (integration
+notes, Bumps).
 
 Constraints
 -----------

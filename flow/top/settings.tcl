@@ -41,10 +41,15 @@ set mouth_margin 5.184
 set rail_width 0.018
 set strap_width_m7 0.544
 set strap_pitch_m7 5.184
-set strap_width_m8 1.6
-set strap_pitch_m8 21.6
-set strap_width_m9 1.6
-set strap_pitch_m9 41.472
+# M8 and M9 carry only the supply, so their straps are as wide and as close as the rules allow
+set strap_width_m8 2.0
+set strap_width_m9 2.0
+set strap_space 1.0
+set strap_offset 1.5
+set strap_nets {VSS VDD}
+# the package's bumps in a checkerboard of this pitch on each rail, centred on the die, which sets
+# the M8 edge zones
+set bump_pitch 124.416
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set resistance_m8 8.4e-3
