@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser(description="Draw the top's M8 and M9 supply st
 parser.add_argument("--def", dest="def_file", default="build/mlsd/final.def")
 parser.add_argument("--output", required=True)
 parser.add_argument("--scale", type=float, default=0.25, help="um per pixel")
+parser.add_argument("--layers", nargs="+", default=["M8", "M9"], choices=["M8", "M9"])
 parser.add_argument("--area", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"), help="window in um, the whole die if left out")
 arguments = parser.parse_args()
 
@@ -95,7 +96,7 @@ width = int((window[2] - window[0]) / step) + 1
 height = int((window[3] - window[1]) / step) + 1
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 drawn = 0
-for layer in ("M8", "M9"):
+for layer in [layer for layer in ("M8", "M9") if layer in arguments.layers]:
     for net, shape_layer, (x1, y1, x2, y2) in shapes:
         if shape_layer != layer or (net, layer) not in colours:
             continue

@@ -4,20 +4,20 @@ mlsd,bench_latency_cycles,75
 mlsd,bench_latency_spread_cycles,0
 mlsd,bench_symbols_per_cycle,39.3846
 mlsd,bench_window_symbols,40
-mlsd,cell_area_um2,3070.59
+mlsd,cell_area_um2,2791.69
 mlsd,core_area_um2,134825
 mlsd,die_area_um2,216962
 mlsd,excepted_endpoints,784
 mlsd,exceptions,14
-mlsd,hold_slack_ns,0.010671
+mlsd,hold_slack_ns,0.010233
 mlsd,latency_beyond_window,35
 mlsd,max_delays_ns,1.25
 mlsd,period_ns,1.25
-mlsd,power_mw,240.905
-mlsd,setup_slack_ns,0.154149
+mlsd,power_mw,239.999
+mlsd,setup_slack_ns,0.1696
 mlsd,synth_cells,8940
 mlsd,timed_endpoints,24093
-mlsd,wire_length_um,1.15962e+06
+mlsd,wire_length_um,1.15613e+06
 mlsd_tile,bench_dropped_windows,0
 mlsd_tile,bench_latency_cycles,75
 mlsd_tile,bench_latency_spread_cycles,0

@@ -2,6 +2,11 @@ include = "signoff/mlsd.limits.toml"
 design = "designs/mlsd.json"
 patience = 4
 
+# a tile counts with the power of its recorded sign-off run, also where the top is judged
+# without a tile run in the same build
+[power]
+macro_mw.mlsd_tile = 13.6992
+
 [files]
 synth = "build/mlsd/synth.v"
 def = "build/mlsd/final.def"
