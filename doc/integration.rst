@@ -33,10 +33,10 @@ constraints without the port drivers, and they source the sign-off command's
 helper for the mean clock arrival (``at_mean_arrival``).
 
 The top's abstract has its signal pins on the west, east and south edges as
-placed, and its supply pins on the M9 straps. It is closed on M1 to M5 and M7
-over the whole die, and on M6 outside the tiles' free bands. M8 is closed
-where its straps run. The M6 bands are open from the west edge of the die to
-the east edge (Free M6 bands).
+placed, and its supply pins on every M8 and M9 strap. It is closed on M1 to
+M5 and M7 over the whole die, and on M6 outside the tiles' free bands. The M6
+bands are open from the west edge of the die to the east edge (Free M6
+bands).
 
 Pin map
 -------
@@ -51,7 +51,7 @@ h*, fab_clk, fab_rst_n,         south  M5, M7  x 327.7 to 335.9        mouth of 
 core_rst_n
 scan_in[34:0], scan_en          south  M5, M7  x 244.8 to 252.9        mouth of channel 2
 scan_out[34:0], test_mode       south  M5, M7  x 410.6 to 418.8        mouth of channel 4
-VDD, VSS                        top    M9      16 straps each          1.6 um, pitch 41.472 um
+VDD, VSS                        top    M8, M9  2 um straps, 3 um step  nets alternate, M8 edge zones
 ==============================  =====  ======  ======================  =========================
 
 Channel k lies between tile columns k and k + 1 of the lower row. The south
@@ -97,61 +97,73 @@ Power
 -----
 
 The top has one supply pair, VDD and VSS (0.7 V typical, 0.63 V at the slow
-corner), and the chip feeds it on the 16 VDD and 16 VSS straps of M9 (1.6 um
-wide, 41.472 um pitch for each net, running north to south). Below them, M8 straps (1.6 um, 21.6 um pitch) and M7 straps
-(0.544 um, 5.184 um pitch) carry the supply to the spine's rails and to the
-tiles' M6 supply pins.
+corner). The chip feeds it on the top's M9 straps, 2 um wide at a 3 um step
+with the nets alternating, running north to south. Below them M8 straps of
+the same width and step run east to west, and M7 straps (0.544 um, 5.184 um
+pitch a net) carry the supply to the spine's rails and to the tiles' M6
+supply pins. In the two edge zones of M8, west of the first ground bump
+column (x = 114 um) and east of the last power bump column (x = 549.5 um),
+the net without a column has three rows in four (plan, Top grid). Every M8
+and M9 strap is a supply pin of the top's abstract.
 
 In the testbench's sustained workload (64 beats in 65 cycles) the detector
-draws 240.9 mW at TT, 13.70 mW of it in each tile (run R1). The
+draws 240.0 mW at TT, 13.70 mW of it in each tile (run R2). The
 static drop is shared out as 1% of the supply in the tile and 2% in the top.
-The sign-off run feeds the top over every M9 strap, and gives 1.52% in the
-top and 0.71% in the tile, 2.23% in all.
+The sign-off run feeds the top over every M9 strap, and gives 0.86% in
+the top and 0.71% in the tile, 1.57% in all.
 
 Bumps
 ~~~~~
 
-The package's bumps were modelled on the top's M9 straps, with no
+The package's bumps are modelled on the top's M9 straps, with no
 redistribution layer between them. A bump is a 16 um square pad that feeds
-the strap of its own net under it, at five points along that strap. The
-straps of one net are 41.472 um apart, so a pad covers at most one of them.
-In a checkerboard, where the VSS bumps are offset from the VDD bumps by half
-the pitch in both directions, every bump lands on a strap of its own net only
-when the pitch of each rail is an odd multiple of 41.472 um, so the two
-patterns run are 207.36 um (146.6 um between neighbours, a usual flip-chip
-array) and 124.416 um (88.0 um). Each is centred on the die and moved in x
-onto the nearest VDD strap. The tiles count with their own sign-off power.
-The configurations are generated from the routed top by::
+every strap of its own net under it, two or three of them, at five points
+along each. In a checkerboard the VSS bumps are offset from the VDD bumps by
+half the pitch in both directions. The pattern is centred on the die and
+moved in x onto the nearest VDD strap, at most 4.5 um. The tiles count with
+their recorded power, which the top's configuration gives them. The
+configurations are generated from the routed top by::
 
-    python3 flow/bump_sources.py --pitch 207.36 --pitch 124.416 --macro mlsd_tile
+    python3 flow/bump_sources.py --pitch 207.36 --pitch 124.416
 
-and each was run with ``signoff run CONFIGURATION --only power,ir -j 4 --out
-OUT`` on the routed top that the release run rebuilds, since the flow has not
-changed since commit 9f89a26.
+The 124.416 um pattern (88 um between neighbours, 15 bumps of each rail on
+the die) is a step of ``make signoff`` (``signoff run
+signoff/mlsd_bumps124.toml --only power,ir --out build/signoff/mlsd_bumps124``),
+which fails the target when the command fails.
 
-==============  ===============  ===============  ============================  ============================
-feed            VDD              VSS              configuration                 output
-==============  ===============  ===============  ============================  ============================
-every M9 strap  1.10% (7.7 mV)   1.52% (10.7 mV)  signoff/mlsd.toml             build/signoff/mlsd
-bumps, 207.36   24.8% (174 mV)   27.4% (192 mV)   signoff/mlsd_bumps207.toml    build/signoff/mlsd_bumps207
-bumps, 124.416  5.53% (38.7 mV)  10.2% (71.6 mV)  signoff/mlsd_bumps124.toml    build/signoff/mlsd_bumps124
-==============  ===============  ===============  ============================  ============================
+===================  ================  ================  ============================  ======
+feed                 VDD               VSS               configuration                 run
+===================  ================  ================  ============================  ======
+every M9 strap       0.43% (3.0 mV)    0.86% (6.0 mV)    signoff/mlsd.toml             R2
+bumps, 124.416 um    1.54% (10.8 mV)   2.36% (16.5 mV)   signoff/mlsd_bumps124.toml    R2
+bumps, 207.36 um     5.43% (38.0 mV)   5.92% (41.5 mV)   signoff/mlsd_bumps207.toml    G3
+===================  ================  ================  ============================  ======
 
 Drops are shares of the 0.7 V typical supply at which the drop is analysed.
-With bumps, most of the drop lies in the M8 and M9 straps that carry the
-current sideways from the bump columns, since both layers have 0.401 ohm per
-square. At 207.36 um the worst drop is in the end tiles of the lower row,
-u_tile_15 on VDD and u_tile_8 on VSS, more than 130 um beyond the last bump
-column of their net. At 124.416 um the worst VSS drop is in u_tile_0, 53 um
-west of the first VSS column. VSS is the worse net with every feed. The drop
-grows roughly as the square of the pitch, so the top's 2% share would need
-about 30 um on each rail, finer than the strap pitch.
+The 207.36 um figure (146.6 um between neighbours, 6 bumps of each rail) is
+a recorded figure of run G3 on the same layout, run with ``--only power,ir
+-j 4`` and not a step of the sign-off target.
 
-No flip-chip pitch meets the top's share with bumps on the M9 straps. A chip
-must either join each net's M9 straps above the block, in a redistribution
-layer or thick top metal that carries the bumps, so that the straps are fed
-along their length as in the sign-off run, or have a stronger top grid in
-the block, which is the next work on this block.
+The top misses its 2% share on VSS with bumps at 124.416 um. The worst tile
+is u_tile_8, at the west end of the lower row. The centred pattern leaves
+114 um between the first ground column and the west edge (and as much
+between the last power column and the east edge), and there the current
+flows sideways to its bumps on M8 alone, since M7 and M9 run north to south.
+M8 has 0.401 ohm per square and the deck's width and spacing rules let it
+cover two thirds of the layer. The analysis also feeds each tile at the
+middle of its pin bars, which adds 4.8 mV on VSS, where the nearest VSS
+strap of M7 runs 2.8 um from that middle. Three grids were judged (runs G1
+to G3), 2.25%, 2.89% and 2.36% on VSS.
+
+No coarsest per-rail pitch at which the top holds 2% was found with this
+grid. The edge zones are cut for the 124.416 um pattern, and at 114.048 um
+and 103.68 um the outer columns move and the zones starve the net that needs
+them (2.35% and 3.37% at worst, run record Top grid for bumps on the block). The drop follows the
+distance from the outer columns to the die's edges more than the pitch. A
+chip that puts its bumps on this block should place a bump column of each
+net near the west and the east edge, or join each net's M9
+straps above the block in a redistribution layer, so that the straps are fed
+along their length as in the sign-off run.
 
 Reset and bring-up
 ------------------

@@ -652,11 +652,11 @@ VDD. M7 took 2% and 11%, the vias under 1% (run G0).
 The deck allows M8 and M9 wires up to 2 um wide, and long wires must stand
 1 um apart. The straps are therefore 2 um wide at a 3 um step, which covers
 two thirds of each layer, and the nets alternate, 1.20 ohm per square a net,
-4.5 times less than before on M8 and 8.7 times on M9. A bump's 16 um pad
+4.5 times less than before on M8 and 8.6 times on M9. A bump's 16 um pad
 lands on two or three straps of its own net. At each crossing of the same
 net, V8 is an array of 17 by 18 cuts at a 0.114 um pitch (0.02 ohm), and V7
 from an M8 strap to an M7 strap one of 26 by 7 cuts at 0.078 um (0.05 ohm).
-The M7 straps keep their width and pitch.
+M7 took little of the drop, so its straps keep their width and pitch.
 
 The centred checkerboard leaves 114 um between the outermost ground column
 and the west edge of the die, and between the outermost power column and the
@@ -673,7 +673,12 @@ four. The rows are cut 1 um apart at the zone's edge.
 The M7 straps end at their last via down to the rails or the tiles, so the
 dense M8 straps take no M7 track. The M7 straps are 7,496 um shorter in all
 than before, and the router finds 6.0% more M7 capacity. M8 and M9 carry no
-signal, and M6 is not touched, so the free bands stay as they were.
+signal, and M6 is not touched, so the free bands stay as they were. The
+spine's timing is not worse: setup at SS +169.6 ps against +154.1 ps, hold
+at FF +10.2 ps against +10.7 ps (runs S4 and R1), the difference coming from
+a slightly different placement. The cost is in the layout's size: 11,880
+V8 arrays and 11,669 V7 arrays against 480 and 3,825, and 1,014,336 deck
+markers in the rules that the sign-off deck does not judge, against 655,498.
 
 Three grids were judged at the bump pattern (runs G1 to G3). The last one is
 kept: 1.54% on VDD and 2.36% on VSS, against 2.02% and 2.89% with alternating

@@ -142,4 +142,75 @@ and fill.
      - as S3
      - as S3
      - ``release.rst``
-
+   * - G0
+     - mlsd
+     - e2deae0
+     - R1's layout, drop with bumps at 124.416 um, split by layer and region; VDD 5.53%, VSS 10.2%
+     - as R1
+     - 0
+     - as R1
+     - as R1
+     - as R1
+     - as R1
+     - as R1
+     - ``top_grid.rst``
+   * - G1
+     - mlsd
+     - c526af1 with the grid of a135bea, ground two straps in three
+     - routed, drop with bumps at 124.416 um; VDD 3.51%, VSS 2.25%
+     - +175.3 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 1,000 edges over the derated capacity, none short of tracks
+     - 0 router violations; decks not run
+     - not recorded
+     - not recorded
+     - ``top_grid.rst``
+   * - G2
+     - mlsd
+     - c526af1 with the grid of a135bea, nets alternating, no edge zones
+     - routed, drop with bumps at 124.416 um; VDD 2.02%, VSS 2.89%
+     - +152.8 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 1,171 edges over the derated capacity, none short of tracks
+     - 0 router violations; decks not run
+     - not recorded
+     - not recorded
+     - ``top_grid.rst``
+   * - G3
+     - mlsd
+     - a135bea
+     - routed, drop with bumps at 124.416 um; VDD 1.54%, VSS 2.36%; 207.36 um 5.43%, 5.92%
+     - +156.5 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - 1,171 edges over the derated capacity, none short of tracks
+     - 0 router violations; drc passed (--only drc)
+     - not recorded
+     - not recorded
+     - ``top_grid.rst``
+   * - S4
+     - mlsd
+     - 512a09b, power again at 8606222
+     - whole sign-off of the top, recorded; 28 passed, level check failed (no tile run in that build), tiles counted at 0 W until the power was recorded again
+     - +169.6
+     - 0
+     - +10.2 (FF)
+     - 1,171 edges over the derated capacity, none short of tracks
+     - 0 router violations; drc passed
+     - 8,940 synthesized, 19,984 placed
+     - 2,791.7
+     - ``release.rst``
+   * - R2
+     - both
+     - 8606222
+     - release run, make release from a clean clone: SIGNOFF PASS at both levels with the release bars, every own check passing, bump step at 124.416 um failed on VSS (2.36%)
+     - tile +62.5, top +169.6, flat +50.2
+     - 0
+     - tile +9.1, top +10.2, flat +10.0 (FF)
+     - as S4
+     - 0 router violations; drc passed at both levels
+     - as S4, tile as S3
+     - as S4, tile as S3
+     - ``release.rst``

@@ -12,37 +12,53 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.0 is commit e9af1fa. Both levels are signed off by the sign-off
-command from a clean checkout of that commit in one `make release` run (run
-R1): SIGNOFF PASS for the tile and for the top with the release bars, and
-every check of the project's own passes. The figures below come from that run,
-whose record is in runs/.
+Release 1.1 is commit 8606222. It gives the top a new M8 and M9 grid for
+bumps placed on the block; the RTL, the testbench, the tile and the top's
+signal routing are those of release 1.0 (commit e9af1fa). Both levels are
+signed off by the sign-off command from a clean checkout of that commit in
+one `make release` run (run R2): SIGNOFF PASS for the tile and for the top
+with the release bars, and every check of the project's own passes. The top
+misses its 2% share of static drop on VSS with bumps at 124.416 um (2.36%),
+which the bump step of `make release` reports as failed, so the target exits
+with an error (Closed and open). The figures
+below come from run R2, whose record is in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +154.1 ps worst setup slack | R1 |
-| hold, FF | no negative slack | tile +9.1 ps, top +10.7 ps | R1 |
-| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst setup +50.2 ps, worst hold +10.0 ps | R1 |
-| tile size, synthesized | about 33,000 cells | 32,863 | R1 |
-| top size, own logic, synthesized | about 9,000 cells | 8,940 | R1 |
-| total size, placed, taps and fill left out | about 628,000 cells | 628,572 (16 tiles of 37,919 and 21,868 in the top) | R1 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R1 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R1 |
-| tile utilization at the floorplan | 58% | 57.9% | R1 |
-| channels between tiles | at most 12 um | 10.368 um | R1 |
-| free M6 tracks over each tile | a third | 34.0% in 4 bands, no wire of either level in them, free across the die | R1 |
-| SLVT share | at most 25% a level | 0% at both levels | R1 |
-| static IR drop, tile | 1% | 0.71% | R1 |
-| static IR drop, top, every M9 strap fed | 2% | 1.52% | R1 |
-| static IR drop, both levels | 3% | 2.23% | R1 |
-| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R1 |
-| dropped windows in the sustained run | 0 | 0 | R1 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R1 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, top SIGNOFF PASS, release bars | R1 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | R2 |
+| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R2 |
+| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst setup +50.2 ps, worst hold +10.0 ps | R2 |
+| tile size, synthesized | about 33,000 cells | 32,863 | R2 |
+| top size, own logic, synthesized | about 9,000 cells | 8,940 | R2 |
+| total size, placed, taps and fill left out | about 628,000 cells | 626,688 (16 tiles of 37,919 and 19,984 in the top) | R2 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R2 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R2 |
+| tile utilization at the floorplan | 58% | 57.9% | R2 |
+| channels between tiles | at most 12 um | 10.368 um | R2 |
+| free M6 tracks over each tile | a third | 34.0% in 4 bands, no wire of either level in them, free across the die | R2 |
+| SLVT share | at most 25% a level | 0% at both levels | R2 |
+| static IR drop, tile | 1% | 0.71% | R2 |
+| static IR drop, top, every M9 strap fed | 2% | 0.86% | R2 |
+| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.54%, VSS 2.36%, missed | R2 |
+| static IR drop, both levels | 3% | 1.57% | R2 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R2 |
+| dropped windows in the sustained run | 0 | 0 | R2 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R2 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, top SIGNOFF PASS, release bars | R2 |
 
 ## Closed and open
+
+Closed in release 1.1:
+
+- The top's M8 and M9 straps are 2 um wide at a 3 um step, as close as the
+  deck allows, and M8 gives the net without a bump column three rows in four
+  near the west and east edges. With bumps at 124.416 um the top drops 1.54%
+  on VDD and 2.36% on VSS, against 5.53% and 10.2% in release 1.0 (runs G0
+  to G3). M7 takes fewer signal tracks than before, and the free M6 bands are
+  untouched.
+- The 124.416 um bump pattern is a step of `make signoff`.
 
 Closed in release 1.0 (design review, findings L1 to L5):
 
@@ -59,12 +75,16 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- Bumps on the top's M9 straps do not meet the top's 2% share of static drop
-  at any flip-chip pitch: 27.4% at 207 um and 10.2% at 124 um on VSS (the
-  integration notes, Power). The sign-off run feeds every M9 strap, the
-  sign-off command's default for a block's supply pins. A chip that places
-  its bumps directly on the block needs a stronger top grid, which is the
-  next work.
+- With bumps on the block at 124.416 um the top drops 2.36% on VSS, over its
+  2% share. Three grids were judged and the best kept (runs G1 to G3). The
+  worst tile stands in the west end of the lower row, 72 um from the first
+  ground column, and the current crosses those 114 um of the die's edge on M8
+  alone. No coarser or finer centred pattern that was run holds 2% (the
+  integration notes, Bumps). A chip that puts its bumps on the block needs a
+  bump column of each net near both edges or a redistribution layer above
+  M9. The sign-off run itself feeds every M9 strap and passes.
+- At 207.36 um the top drops 5.43% on VDD and 5.92% on VSS (run G3, a
+  recorded figure), against 24.8% and 27.4% in release 1.0.
 - The timing views give core_rst_n no usable arc, since the constraints bound
   it by set_max_delay with the clock latency ignored. The chip keeps that
   bound, and the view check lists the port.
@@ -108,7 +128,7 @@ files into build/.
 | `make` | both levels placed |
 | `make gds-tile gds-top` | both levels routed, repaired by the ECO stage and streamed |
 | `make views` | the hand-off views of both levels (the integration notes) |
-| `make signoff` | the whole sign-off of each level, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing and level figures |
+| `make signoff` | the whole sign-off of each level, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing and level figures |
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to runs/signoff.csv |
 | `make release` | the same with the release bars, against that record |
 | `make pictures` | the layout pictures in doc/images |
