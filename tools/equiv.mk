@@ -42,3 +42,49 @@ $(TILE_EQUIV)/pass: $(TILE_EQUIV)/job.yaml $(TILE_EQUIV)/in/ref.v $(TILE_EQUIV)/
 	    (status=$$?; tail -20 check.log; echo "equivalence: eqcheck ended with exit $$status, only 0 passes"; exit 1)
 	@grep -h 'Verdict' $(TILE_EQUIV)/check.log
 	@touch $@
+
+# changed top after an ECO against the patched RTL, with the tiles compared at their pins
+# the Makefile sets ECO and ECO_TOP only after this file is read, to these same values
+ECO ?= counter_clear
+ECO_TOP ?= $(BUILD)/eco/$(ECO)/mlsd
+ECO_NETLIST ?= $(ECO_TOP)/final.v
+ECO_EQUIV ?= $(ECO_TOP)/equiv
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_EQUIV)/pass
+
+# the inputs are summed in the recipe rather than listed as prerequisites, because the patched
+# copy's file list is known only once the whole Makefile is read and the check must not remake the routed top
+define stamp_files
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(ECO_EQUIV)/ref.sum: tools/equiv.mk $(LIBS) FORCE
+	$(call stamp_files,$(ECO_RTL) $(filter-out FORCE,$^))
+
+$(ECO_EQUIV)/in/ref.v: $(ECO_EQUIV)/ref.sum
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top mlsd --blackbox mlsd_tile $(addprefix --lib ,$(LIBS)) --remove-port scan_out --threads $(SYNTH_THREADS) \
+	    --findings $(ECO_EQUIV)/ref_findings.txt -o $@ $(ECO_RTL) > $(ECO_EQUIV)/ref.log 2>&1 || (rm -f $@; tail -20 $(ECO_EQUIV)/ref.log; exit 1)
+
+# the sum names the netlist, so another netlist path remakes the copy
+$(ECO_EQUIV)/net.sum: tools/remove_outputs.py FORCE
+	$(call stamp_files,$(ECO_NETLIST) $(filter-out FORCE,$^))
+
+$(ECO_EQUIV)/in/net.v: $(ECO_EQUIV)/net.sum
+	@mkdir -p $(@D)
+	python3 tools/remove_outputs.py scan_out < $(ECO_NETLIST) > $@.new
+	mv $@.new $@
+
+$(ECO_EQUIV)/job.yaml: tools/equiv_eco.yaml $(LIBS)
+	@mkdir -p $(@D)
+	sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" $< > $@
+
+$(ECO_EQUIV)/pass: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/net.v
+	@rm -f $@
+	cd $$(realpath $(ECO_EQUIV)) && $(EQUIV_RUN) job.yaml > check.log 2>&1 || \
+	    (status=$$?; tail -20 check.log; echo "equivalence: eqcheck ended with exit $$status, only 0 passes"; exit 1)
+	@grep -h 'Verdict' $(ECO_EQUIV)/check.log
+	@touch $@
