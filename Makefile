@@ -80,7 +80,7 @@ include tools/equiv.mk
 
 # continuous integration: each step runs, the failures are counted
 .PHONY: ci bench-top bench-tile
-CI_STEPS = bench-top bench-tile place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_STEPS = bench-top bench-tile eco-bench eco-saturation place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 
@@ -164,11 +164,13 @@ SIM_BUILD = $(BUILD)/sim
 SIM_TIMEOUT = 170
 CELL_MODELS = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM)/verilog/stdcell/empty.v)
 SCAN_TILE_NETLIST ?= $(TILE)/final.v
-SCAN_TOP_NETLIST ?= $(TOP)/final.v
+# the routed top under the own checks, the release's or a changed one
+CHECK_TOP ?= $(TOP)
+SCAN_TOP_NETLIST ?= $(CHECK_TOP)/final.v
 SCAN_TILE_CHAINS ?= $(TILE)/scan_chains.txt
-SCAN_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(CHECK_TOP)/scan_chains.txt
 XCHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
-XCHECK_NETLISTS ?= $(TILE)/final.v $(TOP)/final.v
+XCHECK_NETLISTS ?= $(TILE)/final.v $(CHECK_TOP)/final.v
 
 # the kit's models name the RVT cells only, so run-time copies under the LVT names serve the rest
 $(SIM_BUILD)/cells.f: $(CELL_MODELS)
@@ -243,8 +245,8 @@ xcheck: $(SIM_BUILD)/cells.f
 FLAT = $(BUILD)/mlsd_flat
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 FLAT_SDC_DIR = sdc
-FLAT_ENV = RESULTS=$(FLAT) REPORT=$(FLAT)/report.txt TOP_NETLIST=$(TOP)/final.v TILE_NETLIST=$(TILE)/final.v \
-           TOP_SPEF=$(TOP)/final.spef TILE_SPEF=$(TILE)/final.spef
+FLAT_ENV = RESULTS=$(FLAT) REPORT=$(FLAT)/report.txt TOP_NETLIST=$(CHECK_TOP)/final.v TILE_NETLIST=$(TILE)/final.v \
+           TOP_SPEF=$(CHECK_TOP)/final.spef TILE_SPEF=$(TILE)/final.spef
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -270,9 +272,14 @@ flat-timing: $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,FF)
 	@$(foreach run,$(FLAT_RUNS),$(call flat_session,$(run));)
 	@$(call close_report,$(FLAT)/report.txt,$(words $(FLAT_RUNS)))
 
-FIGURES_SIGNOFF = $(BUILD)/signoff
+# the top's sign-off run, its configuration and its DEF as that run names it
+FIGURES_SIGNOFF ?= $(BUILD)/signoff
+FIGURES_TOP_NAME ?= mlsd
+FIGURES_TOP_CONFIG ?= signoff/mlsd.toml
+FIGURES_TOP_DEF_NAME ?= $(CHECK_TOP)/final.def
 FIGURES_ENV = REPORT=$(FLAT)/figures.txt SDC_FILE=sdc/mlsd.func.sdc SIGNOFF_DIR=$(FIGURES_SIGNOFF) \
-              TILE_DEF=$(TILE)/final.def TOP_DEF=$(TOP)/final.def
+              TILE_DEF=$(TILE)/final.def TOP_DEF=$(CHECK_TOP)/final.def TOP_DEF_NAME=$(FIGURES_TOP_DEF_NAME) \
+              TOP_NAME=$(FIGURES_TOP_NAME) TOP_CONFIG=$(FIGURES_TOP_CONFIG)
 
 level-figures: $(call TILE_CORNER_LIBS,SS)
 	@mkdir -p $(FLAT)
@@ -280,35 +287,43 @@ level-figures: $(call TILE_CORNER_LIBS,SS)
 	@$(FIGURES_ENV) LEVEL=tile DATABASE=$(TILE)/final.odb SPEF_FILE=$(TILE)/final.spef SDC_FILE=sdc/mlsd_tile.func.sdc \
 	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS)" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_tile.log 2>&1 \
 	  || echo "tile  figures not read, see $(FLAT)/figures_tile.log  fail" >> $(FLAT)/figures.txt
-	@$(FIGURES_ENV) LEVEL=top DATABASE=$(TOP)/final.odb SPEF_FILE=$(TOP)/final.spef \
+	@$(FIGURES_ENV) LEVEL=top DATABASE=$(CHECK_TOP)/final.odb SPEF_FILE=$(CHECK_TOP)/final.spef \
 	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS) $(TOP_TILE_LIB)" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_top.log 2>&1 \
 	  || echo "top   figures not read, see $(FLAT)/figures_top.log  fail" >> $(FLAT)/figures.txt
-	@$(call close_report,$(FLAT)/figures.txt,6)
+	@$(call close_report,$(FLAT)/figures.txt,7)
 
 # layout pictures kept in the documents, copied from the build
 .PHONY: pictures
-pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(TOP)/final.png
+pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(ECO_TOP)/final.png
 	@mkdir -p doc/images
 	cp $(TILE)/place.png doc/images/mlsd_tile_place.png
 	cp $(TILE)/final.png doc/images/mlsd_tile_final.png
 	cp $(TOP)/place.png doc/images/mlsd_place.png
-	cp $(TOP)/final.png doc/images/mlsd_final.png
+	cp $(ECO_TOP)/final.png doc/images/mlsd_final.png
 
-# the whole sign-off of both levels from a clean build, the top's drop with the supply fed at
-# flip-chip bumps, and the project's own checks; every part runs, and any failure fails the target
+# the whole sign-off from a clean build: the tile, the top as changed by the ECO, the changed top's
+# drop with the supply fed at flip-chip bumps, and the project's own checks on the changed top;
+# every part runs, and any failure fails the target. The release's top stays buildable (gds-top)
+# and is signed off by itself with signoff/mlsd.toml.
 .PHONY: signoff release
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures
-signoff: gds-tile gds-top views
+OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures equiv-eco eco-saturation
+ECO_CHECKS = CHECK_TOP=$(ECO_TOP) CHECK_PLACED_TOP=$(ECO_TOP)/final.def \
+             XCHECK_RTL="$(sort $(addprefix $(ECO_COPY)/,$(TILE_RTL) $(TOP_RTL)))" \
+             FIGURES_SIGNOFF=$(ECO_BUILD)/signoff FIGURES_TOP_NAME=mlsd_$(ECO) \
+             FIGURES_TOP_CONFIG=$(ECO_COPY)/signoff/mlsd_$(ECO).toml FIGURES_TOP_DEF_NAME=build/mlsd/final.def
+signoff: gds-tile views-tile eco-synth eco-change eco-gds eco-views
 	@status=0; \
+	$(MAKE) --no-print-directory eco-copy > /dev/null || status=1; \
 	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/mlsd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	( $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
 	echo "=== bumps at 124.416 um"; \
-	signoff run signoff/mlsd_bumps124.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mlsd_bumps124 || status=1; \
+	( cd $(ECO_COPY) && signoff run signoff/mlsd_$(ECO)_bumps124.toml --only power,ir -j $(SIGNOFF_CORES) \
+	  --out build/signoff/mlsd_$(ECO)_bumps124 ) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -317,12 +332,93 @@ signoff: gds-tile gds-top views
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
 
-# a later change: eco/NAME.patch applied to a copy of the committed files
-.PHONY: eco-copy
-eco-copy:
-	@test -n "$(ECO)" -a -f "eco/$(ECO).patch" || { echo "eco-copy: give ECO=NAME for eco/NAME.patch"; exit 1; }
-	rm -rf $(BUILD)/eco/$(ECO)
-	mkdir -p $(BUILD)/eco/$(ECO)
-	git archive HEAD | tar -x -C $(BUILD)/eco/$(ECO)
-	patch -d $(BUILD)/eco/$(ECO) -p1 < eco/$(ECO).patch
+# later changes, each an ECO on the routed top of the release: eco/NAME.patch holds the RTL,
+# document, testbench and configuration changes, made with git diff from the release commit, and
+# eco/NAME.tcl the gate-level change on the routed database. The patch is applied to a copy of the
+# committed files beside the checkout, where the sign-off command finds the same locked limits as
+# here; the copy's build folder lies in this build, and takes the tile, the libraries and the
+# tile's sign-off run of this build through links.
+ECO ?= counter_clear
+ECO_COPY = $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-$(ECO)
+ECO_BUILD = $(BUILD)/eco/$(ECO)
+ECO_TOP = $(ECO_BUILD)/mlsd
+ECO_RTL = $(addprefix $(ECO_COPY)/,$(TOP_RTL))
+ECO_SIGNOFF = cd $(ECO_COPY) && signoff run signoff/mlsd_$(ECO).toml
 
+.PHONY: eco-copy eco-synth eco-change eco-gds eco-views eco-bench
+eco-copy:
+	@test -f "eco/$(ECO).patch" || { echo "eco-copy: no eco/$(ECO).patch"; exit 1; }
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY) $(ECO_TOP) $(ECO_BUILD)/signoff
+	git archive HEAD | tar -x -C $(ECO_COPY)
+	patch -d $(ECO_COPY) -p1 < eco/$(ECO).patch
+	ln -sfn $(abspath $(ECO_BUILD)) $(ECO_COPY)/build
+	ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile
+	ln -sfn ../../lib $(ECO_BUILD)/lib
+	ln -sfn ../../mlsd $(ECO_BUILD)/release
+	ln -sfn ../../../signoff/mlsd_tile $(ECO_BUILD)/signoff/mlsd_tile
+
+# the changed RTL synthesized as the release's was, for the equivalence of the changed top
+eco-synth: $(ECO_TOP)/synth.v
+
+$(ECO_TOP)/synth.sum: eco/$(ECO).patch $(SYNTH_SCRIPT) tools/tools.mk $(LIBS) $(TOP_TILE_LIB) FORCE
+	$(stamp)
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
+	$(MAKE) --no-print-directory eco-copy
+	SYNTH_TOP=mlsd SYNTH_RTL="$(ECO_RTL)" SYNTH_BLACKBOXES=mlsd_tile SYNTH_SDC=sdc/mlsd.func.sdc \
+	SYNTH_LIBS="$(LIBS) $(TOP_TILE_LIB)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_NETLIST=$@ SYNTH_REPORT=$(ECO_TOP)/synth_report.txt \
+	$(SYNTH_RUN) > $(ECO_TOP)/synth.log 2>&1 || (tail -20 $(ECO_TOP)/synth.log; exit 1)
+
+# the gate-level change on the release's routed top, with the new flops in its scan chains
+eco-change: $(ECO_TOP)/final.odb
+
+$(ECO_TOP)/eco.sum: $(TOP)/final.odb $(TOP)/scan_chains.txt eco/$(ECO).tcl flow/eco.tcl flow/top/bands.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/scan_chains.txt &: $(ECO_TOP)/eco.sum
+	$(TOP_ENV) $(TOP_FAST_ENV) RESULTS=$(ECO_TOP) START_DB=$(TOP)/final.odb SCAN_CHAINS_IN=$(TOP)/scan_chains.txt \
+	$(PNR_RUN) eco/$(ECO).tcl > $(ECO_TOP)/eco.log 2>&1 || (tail -20 $(ECO_TOP)/eco.log; exit 1)
+
+eco-gds: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
+	$(TOP_ENV) RESULTS=$(ECO_TOP) TILE_GDS=$(TILE)/final.gds tclsh flow/top/gds.tcl > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
+
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 openroad -no_init -exit flow/top/picture.tcl > $(ECO_TOP)/final_picture.log 2>&1
+
+# hand-off views of the changed top, as the release's are written
+ECO_VIEW_DIR = $(ECO_TOP)/views
+eco-views: $(ECO_VIEW_DIR)/mlsd.lef $(ECO_VIEW_DIR)/mlsd.v $(foreach corner,SS TT FF,$(ECO_VIEW_DIR)/mlsd_$(corner).lib) \
+           $(foreach mode,func shift,$(ECO_VIEW_DIR)/mlsd.$(mode).sdc)
+
+$(ECO_VIEW_DIR)/mlsd.%.sdc: sdc/mlsd.%.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_VIEW_DIR)/views.sum: $(ECO_TOP)/final.odb $(ECO_VIEW_DIR)/mlsd.func.sdc flow/top/views.tcl flow/top/bands.tcl $(TOP_FLOW) FORCE
+	$(stamp)
+
+$(ECO_VIEW_DIR)/mlsd.lef $(ECO_VIEW_DIR)/mlsd.v &: $(ECO_VIEW_DIR)/views.sum
+	$(TOP_ENV) RESULTS=$(ECO_TOP) VIEW=abstract VIEW_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/abstract.log; exit 1)
+
+$(ECO_VIEW_DIR)/mlsd_%.lib: $(ECO_VIEW_DIR)/views.sum $(TILE)/views/mlsd_tile_%.lib $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
+	$(TOP_ENV) RESULTS=$(ECO_TOP) VIEW=timing CORNER=$* VIEW_DIR=$(ECO_VIEW_DIR) VIEW_SDC=$(ECO_VIEW_DIR)/mlsd.func.sdc \
+	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*) $(TILE)/views/mlsd_tile_$*.lib" $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/timing_$*.log; exit 1)
+
+# the patched copy's lock, design and bench checks, for continuous integration
+eco-bench: eco-copy
+	$(ECO_SIGNOFF) --only lock,design,bench -j $(CI_CORES) --out build/signoff/mlsd_$(ECO).ci
+
+# the patch's run of a clear of saturated counters, under a wrapper that deposits the limit into the
+# counters, which the sign-off bench may not do; its last line must be BENCH PASS
+.PHONY: eco-saturation
+eco-saturation:
+	@test -f $(ECO_COPY)/tb/saturation/saturation_tb.sv || { echo "FAIL eco-saturation: no saturation bench in $(ECO_COPY)"; exit 1; }
+	@mkdir -p $(SIM_BUILD)
+	cd $(ECO_COPY) && timeout $(SIM_TIMEOUT) $(SIM_RUN) -f tb/files.f tb/saturation/saturation_tb.sv $(addprefix -f $(CURDIR)/,$(filter %.f,$(SIM_OPTIONS))) \
+	  $(SIM_TOP) saturation_tb +test=saturation +period_ns=1.25 > $(abspath $(SIM_BUILD))/eco_saturation.log 2>&1; \
+	  status=$$?; tail -2 $(abspath $(SIM_BUILD))/eco_saturation.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(abspath $(SIM_BUILD))/eco_saturation.log)" = "BENCH PASS"

@@ -228,3 +228,111 @@ at its cause before the closing run.
        planned size is corrected to the measured one.
      - unit sizes script, README targets
 
+
+Review of the counter clear
+---------------------------
+
+The change of release 1.2, a write to DROPS or LATE that clears the counter,
+was reviewed with only the requirements, the specification, the interface
+description and the change's RTL, before its bench was written. The cases
+were worked cycle by cycle through the RTL and run in a scratch simulation of
+the reset synchronizer, scheduler, core registers and slave (3,000 random
+clears against a reference count, with a broken copy of the slave to show
+that the comparison fails). C1 is a fault of the write handshake of release
+1.1, which the change inherits and does not mend. C2 to C7 were fixed in the
+documents, and C8 is covered by checks of the changed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - core_rst_n pulses low for 0.4 ns and a write starts at the next
+       fab_clk edge, while the synchronized core-up flag still reads high.
+       The slave raises the request, the core's reset ends before the
+       request is seen, so blocked clears and the write is applied after the
+       reset, while the slave ends it with ERROR. APPLIED reads 3 after the
+       reset, and a CTRL write of 0xF1 leaves CTRL at 0xF1, against the
+       interface's rule that a write waiting at a core reset leaves every
+       field at its reset value. It needs a core reset of about five core
+       cycles or less.
+     - serious
+     - None in release 1.2. The fix holds blocked, and core-up low, for
+       about 11 core cycles after the internal reset starts, which moves the
+       documented end bound of the ERROR window, so it is a change of its
+       own. Software that resets the core for longer than 5 core cycles, or
+       makes no access during a reset, does not meet it. Open.
+     - no bench run makes a write on a stale core-up flag; the scratch
+       simulation shows the fault
+   * - C2
+     - A clear waiting at a core reset, acknowledged just before the ERROR
+       window opens, ends OKAY, while the new row of the interface said
+       ERROR.
+     - minor
+     - The row gives ERROR, or OKAY where the core acknowledged before the
+       window opened; both counters and APPLIED are zero after the reset.
+     - ``ahb`` (a DROPS clear cut by a core reset, ERROR); the OKAY branch
+       is not seen with these clocks
+   * - C3
+     - A clear cut by a fabric reset with no beat since the last apply
+       leaves APPLIED at the same value whether it was applied or not.
+     - minor
+     - The row says that the counter itself tells which in that case, as no
+       event comes without a beat.
+     - ``ahb`` (a LATE clear cut by a fabric reset, APPLIED decides); the
+       case without a beat is not run
+   * - C4
+     - The plan's "late tails of the beats from APPLIED onward" could count
+       the late tail of the window of beat APPLIED - 1, which is found at
+       beat APPLIED.
+     - minor
+     - The plan says that the counter holds the late tails found at beats
+       from APPLIED onward, a late tail being found at the beat after its
+       window's beat.
+     - ``ahb`` (clears in mid-traffic against the model, a late tail in the
+       core cycle of a clear)
+   * - C5
+     - The interface's first row of requests meeting said that any AHB write
+       on the beat of an adaptation update wins and cancels windows, while
+       only a COEF write cancels, and the new row said a clear cancels none.
+     - minor
+     - The first row names the COEF write.
+     - ``ahb`` (a DROPS clear on the beat of an adaptation result, both take
+       effect); ``registers`` (a COEF write during a run cancels it)
+   * - C6
+     - A clear after a COEF or CTRL write moves APPLIED before software has
+       read the beat of that write, which a bit-exact model needs.
+     - minor
+     - The interface says that APPLIED holds the beat of the last write of
+       any register, clears included, so software reads it before its next
+       write.
+     - the bench reads APPLIED after every write and hands it to the model
+   * - C7
+     - The plan gave the clear's rule twice, once inside the tail rule.
+     - minor
+     - The rule stands once, in Configuration and the apply point.
+     - none needed
+   * - C8
+     - write_address[2] and captured_address[2] are a new crossing bit and
+       two new flops in an ECO without spare cells.
+     - minor
+     - The constraints bound every path between the two clocks by
+       set_max_delay from clock to clock, which covers the new bit, and
+       both flops join a scan chain in the ECO.
+     - crossings check of the changed top; scan shift simulation of the
+       changed top
+
+The review also worked these cases and found them sound: a drop or late tail
+in the clear's cycle or later, a clear of a saturated counter, a clear of one
+counter while the other counts, the write data ignored, a read after the
+clear and one in the first cycle after its write, the held address and data
+across the crossing, clears back to back, a fabric reset in mid-handshake, the
+first access after either reset, a long core reset, unknown values at power-up
+(the clears are gated by apply, which resets), the decode of 0x010 to 0x01C
+and of wrong sizes and alignments, and the other registers. The bench covers
+them in the ``ahb`` run and the saturation run (tb/README.rst).

@@ -234,22 +234,28 @@ lower      101.786 to 111.514   151
 Later changes
 -------------
 
-A functional change after the release is made as an ECO on the released
-databases. The RTL and testbench change is kept as a patch eco/NAME.patch, and
-``make eco-copy ECO=NAME`` applies it to a copy of the committed files in
-build/eco/NAME. There the changed RTL is synthesized, and the fan-in cones of
-the changed registers are copied into the released routed database of the
-level, where register names match the new netlist. The ECO stage of the flow
-(flow/eco.tcl) then repairs timing and routes the touched nets again. The
-level is signed off with a configuration of its own that includes the same
-locked limits, states the change's own targets, and holds a [frozen] table
-whose start is the released database, keeping the ports, the outline and the
-pins. The script that copies the cones is not written yet, since no change
-has been needed.
+A functional change after the release is made as an ECO on the release's
+routed top, and eco/README.rst gives the procedure. The change's RTL,
+documents, testbench and sign-off configurations are a patch eco/NAME.patch,
+which ``make eco-copy ECO=NAME`` applies to a copy of the committed files
+beside the checkout. The gate-level change is a script eco/NAME.tcl on the
+release's routed database, which edits the cells and nets that it finds by
+query, places the new cells in fill beside their loads and routes the touched
+nets again. No start cell moves. The changed top is signed off in the copy
+with a configuration of its own, which includes the same locked limits, holds
+a [frozen] table whose start is the release's routed top (ports, pins, pin
+order, outline and placement kept) and sets its own goals on the cells added,
+removed and moved and the nets rerouted.
 
-The released databases hold no spare cells, so a metal-only change is not
-possible. Spare cells placed before routing, and a [frozen] table that also
-keeps the base layers, would be needed for one.
+The release's databases hold no spare cells, so every change is an all-layer
+ECO. A metal-only change would need spare cells placed before routing, and a
+[frozen] table that also keeps the base layers.
+
+Release 1.2 is the first such change (counter_clear): a write to DROPS or LATE
+clears that counter while the lane runs. Its top is the hand-off top, and
+``make views`` gives its views. The tile and its views are those of release
+1.0. The release's top (release 1.1) and its configuration signoff/mlsd.toml
+stay buildable and runnable.
 
 Checks of the views
 -------------------

@@ -220,15 +220,25 @@ proc check_layers {block settings_layer last} {
             }
         }
     }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} {
-                lappend high [$net getName]
-                break
+        $paths begin $wire
+        set above 0
+        while {!$above && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set layer [$path_shape cget -layer]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+                    set above 1
+                }
             }
+        }
+        if {$above} {
+            lappend high [$net getName]
         }
     }
     check "routing layers" [expr {$setting <= $limit && [llength $high] == 0}] \

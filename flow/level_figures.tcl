@@ -153,10 +153,42 @@ if {$level eq "top"} {
     figure "channel width" [format "%.3f um" $widest] "at most 12 um, [llength $channels] channels from [format %.3f $narrowest]" \
         [judge [expr {$narrowest > 0 && $widest <= 12.0}]]
 
+    # tile power given to the top, against the tile's recorded sign-off figure
+    set config [expr {[info exists ::env(TOP_CONFIG)] ? $::env(TOP_CONFIG) : "signoff/mlsd.toml"}]
+    set record [expr {[info exists ::env(RECORD_FILE)] ? $::env(RECORD_FILE) : "runs/signoff.csv"}]
+    set constant ""
+    set recorded ""
+    if {[file readable $config]} {
+        set handle [open $config]
+        set matches [regexp -all -inline -line {^\s*macro_mw\.mlsd_tile\s*=\s*(\S+)\s*$} [read $handle]]
+        close $handle
+        if {[llength $matches] == 2 && [string is double -strict [lindex $matches 1]]} {
+            set constant [lindex $matches 1]
+        }
+    }
+    if {[file readable $record]} {
+        set handle [open $record]
+        set matches [regexp -all -inline -line {^mlsd_tile,power_mw,([^,\s]+)\s*$} [read $handle]]
+        close $handle
+        if {[llength $matches] == 2 && [string is double -strict [lindex $matches 1]]} {
+            set recorded [lindex $matches 1]
+        }
+    }
+    if {$constant eq "" || $recorded eq ""} {
+        figure "tile power in [file tail $config]" [expr {$constant eq "" ? "missing" : "$constant mW"}] \
+            [expr {$recorded eq "" ? "no power_mw of mlsd_tile in [file tail $record]" : "$recorded mW in [file tail $record]"}] fail
+    } else {
+        figure "tile power in [file tail $config]" "$constant mW" "$recorded mW in [file tail $record]" \
+            [judge [expr {[format %.4f $constant] eq [format %.4f $recorded]}]]
+    }
+
     # static drop of both levels, from signoff's latest report of each level's current layout
+    set top_name [expr {[info exists ::env(TOP_NAME)] ? $::env(TOP_NAME) : "mlsd"}]
     set total 0.0
     set missing 0
-    foreach {name def} [list mlsd_tile $::env(TILE_DEF) mlsd $::env(TOP_DEF)] {
+    # a changed top is signed off in a copy of the project, whose run names its DEF by another path
+    set top_def_name [expr {[info exists ::env(TOP_DEF_NAME)] ? $::env(TOP_DEF_NAME) : $::env(TOP_DEF)}]
+    foreach {name def key} [list mlsd_tile $::env(TILE_DEF) $::env(TILE_DEF) $top_name $::env(TOP_DEF) $top_def_name] {
         set digest [lindex [exec sha256sum $def] 0]
         set found ""
         foreach report [lsort [glob -nocomplain $::env(SIGNOFF_DIR)/*/report.json]] {
@@ -164,7 +196,7 @@ if {$level eq "top"} {
             set text [read $handle]
             close $handle
             if {[regexp "\"name\": \"$name\"" $text]
-                && [regexp "\"$def\": \"$digest\"" $text]
+                && [regexp "\"$key\": \"$digest\"" $text]
                 && [regexp {"figures": \{[^\}]*"ir_drop_pct": ([0-9.eE+-]+)} $text -> drop]} {
                 if {$found eq "" || [file mtime $report] > [file mtime [lindex $found 1]]} {
                     set found [list $drop $report]

@@ -90,16 +90,17 @@ early-top: $(TOP)/place.def views-tile
 	signoff run signoff/mlsd.toml --early $(TOP)/place.def
 
 # floorplan and scan targets at both levels, which both run before the rule fails
-check-floorplan: $(TILE)/floorplan.def $(TILE)/place.def $(TOP)/place.def
+CHECK_PLACED_TOP ?= $(TOP)/place.def
+check-floorplan: $(TILE)/floorplan.def $(TILE)/place.def $(CHECK_PLACED_TOP)
 	LEVEL=tile FLOORPLAN_DEF=$(TILE)/floorplan.def PLACED_DEF=$(TILE)/place.def $(TILE_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
 	tile=$$?; \
-	LEVEL=top PLACED_DEF=$(TOP)/place.def $(TOP_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
+	LEVEL=top PLACED_DEF=$(CHECK_PLACED_TOP) $(TOP_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
 	top=$$?; \
 	exit $$((tile || top))
 
 # the routed top: free m6 bands, margins and wires over the lower row
 .PHONY: check-routed
-ROUTED_DEF ?= $(TOP)/final.def
+ROUTED_DEF ?= $(CHECK_TOP)/final.def
 check-routed: $(ROUTED_DEF)
 	LEVEL=routed ROUTED_DEF=$(ROUTED_DEF) $(TOP_ENV) $(PNR_RUN) flow/check_floorplan.tcl
 
@@ -144,7 +145,8 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW
 TOP_VIEW_DIR = $(TOP)/views
 views-top: $(TOP_VIEW_DIR)/mlsd.lef $(TOP_VIEW_DIR)/mlsd.v $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/mlsd_$(corner).lib) \
            $(foreach mode,func shift,$(TOP_VIEW_DIR)/mlsd.$(mode).sdc)
-views: views-tile views-top
+# the hand-off is the top as changed by the latest ECO
+views: views-tile eco-views
 
 $(TOP_VIEW_DIR)/mlsd.%.sdc: sdc/mlsd.%.sdc
 	@mkdir -p $(@D)

@@ -10,14 +10,16 @@ VIEW_TILE_LEF ?= $(TILE)/views/mlsd_tile.lef
 VIEW_TILE_LIB_SS ?= $(TILE)/views/mlsd_tile_SS.lib
 VIEW_TILE_LIB_TT ?= $(TILE)/views/mlsd_tile_TT.lib
 VIEW_TILE_LIB_FF ?= $(TILE)/views/mlsd_tile_FF.lib
-VIEW_TOP_LEF ?= $(TOP)/views/mlsd.lef
-VIEW_TOP_LIB_SS ?= $(TOP)/views/mlsd_SS.lib
-VIEW_TOP_LIB_TT ?= $(TOP)/views/mlsd_TT.lib
-VIEW_TOP_LIB_FF ?= $(TOP)/views/mlsd_FF.lib
+VIEW_TILE_DIR ?= $(TILE)
+VIEW_TOP_DIR ?= $(CHECK_TOP)
+VIEW_TOP_LEF ?= $(VIEW_TOP_DIR)/views/mlsd.lef
+VIEW_TOP_LIB_SS ?= $(VIEW_TOP_DIR)/views/mlsd_SS.lib
+VIEW_TOP_LIB_TT ?= $(VIEW_TOP_DIR)/views/mlsd_TT.lib
+VIEW_TOP_LIB_FF ?= $(VIEW_TOP_DIR)/views/mlsd_FF.lib
 
 # constraints the timing views were written from, and the tile views the top's were written with
 VIEW_TILE_SDC ?= $(TILE)/views/views.sdc
-VIEW_TOP_SDC ?= $(TOP)/views/mlsd.func.sdc
+VIEW_TOP_SDC ?= $(VIEW_TOP_DIR)/views/mlsd.func.sdc
 VIEW_TOP_MACROS = $(TILE)/views/mlsd_tile_$(1).lib
 
 # setup and hold arcs come back within 0.01 ps of the routed level (0.8 ps at worst), and clock to
@@ -35,10 +37,10 @@ view_name = $(if $(filter tile,$(call view_level,$(1))),TILE,TOP)
 view_liberty = $(call TILE_CORNER_LIBS,$(1)) $(if $(filter top,$(call view_level,$(2))),$(call VIEW_TOP_MACROS,$(1)))
 
 define view_environment
-LEVEL=$(call view_level,$(1)) DATABASE=$($(call view_name,$(1)))/final.odb \
+LEVEL=$(call view_level,$(1)) DATABASE=$(VIEW_$(call view_name,$(1))_DIR)/final.odb \
 $(if $(filter abstract,$(call view_kind,$(1))),VIEW=abstract VIEW_LEF=$(VIEW_$(call view_name,$(1))_LEF),\
 VIEW=timing CORNER=$(call view_kind,$(1)) VIEW_LIBERTY=$(VIEW_$(call view_name,$(1))_LIB_$(call view_kind,$(1))) \
-SDC_FILE=$(VIEW_$(call view_name,$(1))_SDC) SPEF_FILE=$($(call view_name,$(1)))/final.spef \
+SDC_FILE=$(VIEW_$(call view_name,$(1))_SDC) SPEF_FILE=$(VIEW_$(call view_name,$(1))_DIR)/final.spef \
 LIBERTY_FILES="$(call view_liberty,$(call view_kind,$(1)),$(1))" DETAIL_FILE=$(2)/$(1).arcs) \
 TOLERANCE_PS=$(VIEW_TOLERANCE_PS) TOLERANCE_SHARE=$(VIEW_TOLERANCE_SHARE) ASYNC_INPUTS="$(VIEW_ASYNC_INPUTS)"
 endef
