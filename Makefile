@@ -316,7 +316,7 @@ ECO_CHECKS = CHECK_TOP=$(ECO_TOP) CHECK_PLACED_TOP=$(ECO_TOP)/final.def \
 signoff: gds-tile views-tile eco-synth eco-change eco-gds eco-views
 	@status=0; \
 	$(MAKE) --no-print-directory eco-copy > /dev/null || status=1; \
-	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	( cd $(ECO_COPY) && signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
 	( $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
 	echo "=== bumps at 124.416 um"; \
 	( cd $(ECO_COPY) && signoff run signoff/mlsd_$(ECO)_bumps124.toml --only power,ir -j $(SIGNOFF_CORES) \
@@ -336,8 +336,9 @@ release:
 # document, testbench and configuration changes, made with git diff from the release commit, and
 # eco/NAME.tcl the gate-level change on the routed database. The patch is applied to a copy of the
 # committed files beside the checkout, where the sign-off command finds the same locked limits as
-# here; the copy's build folder lies in this build, and takes the tile, the libraries and the
-# tile's sign-off run of this build through links.
+# here; the copy's build folder lies in this build, and takes the tile and the libraries of this
+# build through links. The tile is signed off again in the copy, since the top's bench tests it
+# where it stands and its run must be of the patched RTL.
 ECO ?= counter_clear
 ECO_COPY = $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-$(ECO)
 ECO_BUILD = $(BUILD)/eco/$(ECO)
@@ -356,7 +357,6 @@ eco-copy:
 	ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile
 	ln -sfn ../../lib $(ECO_BUILD)/lib
 	ln -sfn ../../mlsd $(ECO_BUILD)/release
-	ln -sfn ../../../signoff/mlsd_tile $(ECO_BUILD)/signoff/mlsd_tile
 
 # the changed RTL synthesized as the release's was, for the equivalence of the changed top
 eco-synth: $(ECO_TOP)/synth.v

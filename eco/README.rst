@@ -19,8 +19,9 @@ NAME.tcl            the gate-level change on the release's routed top
 beside the checkout (its folder is the checkout's name followed by ``-NAME``),
 so that the sign-off command's lock check finds the same locked limits there
 as in the checkout. The copy's build folder lies in this build, under
-build/eco/NAME, and takes the tile, the libraries and the tile's sign-off run
-of this build through links. ``release`` there is the release's routed top,
+build/eco/NAME, and takes the tile and the libraries of this build through
+links. The tile is signed off again in the copy, since the top's bench tests it
+where it stands, so that its run is of the patched RTL. ``release`` there is the release's routed top,
 the start of the change.
 
 ================  ============================================================

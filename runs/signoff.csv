@@ -18,6 +18,25 @@ mlsd,setup_slack_ns,0.1696
 mlsd,synth_cells,8940
 mlsd,timed_endpoints,24093
 mlsd,wire_length_um,1.15613e+06
+mlsd_counter_clear,bench_dropped_windows,0
+mlsd_counter_clear,bench_latency_cycles,75
+mlsd_counter_clear,bench_latency_spread_cycles,0
+mlsd_counter_clear,bench_symbols_per_cycle,39.3846
+mlsd_counter_clear,bench_window_symbols,40
+mlsd_counter_clear,cell_area_um2,2800.06
+mlsd_counter_clear,core_area_um2,134825
+mlsd_counter_clear,die_area_um2,216962
+mlsd_counter_clear,excepted_endpoints,788
+mlsd_counter_clear,exceptions,14
+mlsd_counter_clear,hold_slack_ns,0.010234
+mlsd_counter_clear,latency_beyond_window,35
+mlsd_counter_clear,max_delays_ns,1.25
+mlsd_counter_clear,period_ns,1.25
+mlsd_counter_clear,power_mw,240.005
+mlsd_counter_clear,setup_slack_ns,0.169608
+mlsd_counter_clear,synth_cells,8934
+mlsd_counter_clear,timed_endpoints,24101
+mlsd_counter_clear,wire_length_um,1.15704e+06
 mlsd_tile,bench_dropped_windows,0
 mlsd_tile,bench_latency_cycles,75
 mlsd_tile,bench_latency_spread_cycles,0
