@@ -234,7 +234,7 @@ Review of the counter clear
 
 The change of release 1.2, a write to DROPS or LATE that clears the counter,
 was reviewed with only the requirements, the specification, the interface
-description and the change's RTL, before its bench was written. The cases
+description and the change's RTL, without its bench. The cases
 were worked cycle by cycle through the RTL and run in a scratch simulation of
 the reset synchronizer, scheduler, core registers and slave (3,000 random
 clears against a reference count, with a broken copy of the slave to show

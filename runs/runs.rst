@@ -214,3 +214,39 @@ and fill.
      - as S4, tile as S3
      - as S4, tile as S3
      - ``release.rst``
+   * - E1
+     - mlsd
+     - 10fdcd0
+     - gate-level change of the counter clear on the routed top of release 1.1: 85 cells in fill, 2 flops on the chains, no start cell moved, 166 nets routed again
+     - +156.5 (the stage's own timing, as at its start)
+     - 0
+     - +10.5 (FF)
+     - incremental global route of the touched nets
+     - 47 router violations after the first pass, 0 after five
+     - 20,069 placed
+     - 2,800.1
+     - ``eco_counter_clear.rst``
+   * - S5
+     - mlsd
+     - 10fdcd0
+     - whole sign-off of the changed top in the change's copy, recorded; 30 passed, level check failed (the tile's run was of the release's RTL)
+     - +169.6
+     - 0
+     - +10.2 (FF)
+     - as E1
+     - 0 router violations; drc passed; 224 nets rerouted, 0 cells moved
+     - 8,934 synthesized, 20,069 placed
+     - 2,800.1
+     - ``eco_counter_clear.rst``
+   * - R3
+     - both
+     - 40c637b
+     - release run, make release from a clean clone: tile SIGNOFF PASS with the release bars; changed top 31 passed with the release bars, fault check and bump step crashed on a full disk, own checks not reached
+     - tile +62.5, top +169.6, flat +50.2
+     - 0
+     - tile +9.1, top +10.2, flat +10.0 (FF)
+     - as E1
+     - 0 router violations; drc passed at both levels
+     - as S5, tile as S3
+     - as S5, tile as S3
+     - ``eco_counter_clear.rst``

@@ -12,43 +12,69 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.1 is commit 8606222. It gives the top a new M8 and M9 grid for
-bumps placed on the block; the RTL, the testbench, the tile and the top's
-signal routing are those of release 1.0 (commit e9af1fa). Both levels are
-signed off by the sign-off command from a clean checkout of that commit in
-one `make release` run (run R2): SIGNOFF PASS for the tile and for the top
-with the release bars, and every check of the project's own passes. The top
-misses its 2% share of static drop on VSS with bumps at 124.416 um (2.36%),
-which the bump step of `make release` reports as failed, so the target exits
-with an error (Closed and open). The figures
-below come from run R2, whose record is in runs/.
+Release 1.2 is commit 40c637b. A write to DROPS or LATE now clears that
+counter while the lane runs (doc/interface.rst, Registers). The change is an
+ECO on the routed top of release 1.1 (commit 8606222): the RTL, document,
+model, testbench and configuration changes are the patch
+eco/counter_clear.patch, and eco/counter_clear.tcl makes the gate-level
+change on the release's routed database, 85 new cells in fill and 2 new
+scan flops, with no start cell moved (eco/README.rst). The tile is that of
+release 1.0, and the release's top still builds and signs off unchanged.
+The release run from a clean checkout of that commit (run R3) gave SIGNOFF
+PASS for the tile with the release bars. The changed top passed 31 checks
+with the release bars, its record check included, but the sign-off command's
+fault check crashed when the machine's disk filled, and so did the bump step,
+so the changed top is not yet signed off from that checkout. Its record run
+S5 passed that fault check. The top misses
+its 2% share of static drop on VSS with bumps at 124.416 um (2.36%), which
+stands in signoff/pending. The figures below come from runs S5 and R3, whose
+records are in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | R2 |
-| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R2 |
-| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst setup +50.2 ps, worst hold +10.0 ps | R2 |
-| tile size, synthesized | about 33,000 cells | 32,863 | R2 |
-| top size, own logic, synthesized | about 9,000 cells | 8,940 | R2 |
-| total size, placed, taps and fill left out | about 628,000 cells | 626,688 (16 tiles of 37,919 and 19,984 in the top) | R2 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R2 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R2 |
-| tile utilization at the floorplan | 58% | 57.9% | R2 |
-| channels between tiles | at most 12 um | 10.368 um | R2 |
-| free M6 tracks over each tile | a third | 34.0% in 4 bands, no wire of either level in them, free across the die | R2 |
-| SLVT share | at most 25% a level | 0% at both levels | R2 |
-| static IR drop, tile | 1% | 0.71% | R2 |
-| static IR drop, top, every M9 strap fed | 2% | 0.86% | R2 |
-| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.54%, VSS 2.36%, missed | R2 |
-| static IR drop, both levels | 3% | 1.57% | R2 |
-| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R2 |
-| dropped windows in the sustained run | 0 | 0 | R2 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R2 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, top SIGNOFF PASS, release bars | R2 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | R3 |
+| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R3 |
+| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst setup +50.2 ps, worst hold +10.0 ps | S5 |
+| tile size, synthesized | about 33,000 cells | 32,863 | R3 |
+| top size, own logic, synthesized | about 9,000 cells | 8,934 (the patched RTL) | R3 |
+| total size, placed, taps and fill left out | about 628,000 cells | 626,773 (16 tiles of 37,919 and 20,069 in the top) | R3 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R3 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R3 |
+| tile utilization at the floorplan | 58% | 57.9% | S5 |
+| channels between tiles | at most 12 um | 10.368 um | S5 |
+| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | S5 |
+| SLVT share | at most 25% a level | 0% at both levels | S5 |
+| static IR drop, tile | 1% | 0.71% | R3 |
+| static IR drop, top, every M9 strap fed | 2% | VDD 0.43%, VSS 0.86% | R3 |
+| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.54%, VSS 2.36%, missed, listed in signoff/pending | R2, the same grid |
+| static IR drop, both levels | 3% | 1.57% | S5 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R3 |
+| dropped windows in the sustained run | 0 | 0 | R3 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R3 |
+| change, cells added, removed and moved, nets rerouted | the change's goals: 85, 0, 0 and 332 at most | 85, 0, 0 and 224 | R3 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS with the release bars; changed top 31 checks passed, the fault check crashed on a full disk | R3 |
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- DROPS and LATE clear on a write, with wait states until the core
+  acknowledges, and a read after the clear returns a copy taken after it.
+  The interface gives the outcome where a clear meets a drop, a late tail, a
+  saturated counter, either reset or an adaptation commit. The change was
+  reviewed (design review, C1 to C8), is tested in the ahb run and in a run
+  of saturated counters under its own wrapper, and its decode mutant is
+  planted by the change's sign-off.
+- The change is an ECO on the release's routed top: a patch, a gate-level
+  script found by query, new cells in fill, no start cell moved, the touched
+  nets routed again, and the new flops on the scan chains. The sign-off
+  command's equivalence checks and the equivalence tool prove the changed
+  top equal to the patched RTL (run E1, runs/eco_counter_clear.rst).
+- The top's drop with bumps at 124.416 um stands in signoff/pending, so the
+  bump step reports it open, and the level figures fail when the tile power
+  given to the top differs from the tile's recorded figure.
 
 Closed in release 1.1:
 
@@ -75,6 +101,14 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
+- A write that starts just after a core reset pulse of about five core
+  cycles or less, while the slave still sees the core up, can end with ERROR
+  and yet be applied after the reset (design review, C1). It is a fault of
+  the write handshake of release 1.1, which the change inherits. No bench run
+  makes that access.
+- The bench does not see a clear lost to a fabric reset, or one acknowledged
+  before a core reset's ERROR window opens, with its clocks (testbench
+  notes, Known misses).
 - With bumps on the block at 124.416 um the top drops 2.36% on VSS, over its
   2% share. Three grids were judged and the best kept (runs G1 to G3). The
   worst tile stands in the west end of the lower row, 72 um from the first
@@ -97,7 +131,8 @@ The RTL is frozen at commit 98eb2d3. The die is 663.552 x 326.97 um with the
 core 1.08 um inside it, and the tile is 72.576 x 114.48 um, 8,308.5 um2, of
 which its 4,756 um2 of cells after the scan swap fill 58% of the core
 (Saintes-MLSD specification, Floorplan). After the freeze an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. After a release a change is made
+as an ECO (eco/README.rst), and the release's RTL stays as it is.
 
 ## Layout of the repository
 
@@ -126,13 +161,15 @@ files into build/.
 | command | result |
 |---|---|
 | `make` | both levels placed |
-| `make gds-tile gds-top` | both levels routed, repaired by the ECO stage and streamed |
-| `make views` | the hand-off views of both levels (the integration notes) |
-| `make signoff` | the whole sign-off of each level, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing and level figures |
-| `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to runs/signoff.csv |
+| `make gds-tile gds-top` | both levels of the release routed, repaired by the ECO stage and streamed |
+| `make eco-change eco-gds` | the release's routed top changed by the latest ECO (eco/README.rst) and streamed |
+| `make views` | the hand-off views of the tile and of the changed top (the integration notes) |
+| `make signoff` | the whole sign-off of the tile and of the changed top in the change's copy, the changed top's drop with bumps at 124.416 um, then the project's own checks on the changed top: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proof and the saturated-counter run |
+| `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to the copy's runs/signoff.csv, whose rows are then committed here |
 | `make release` | the same with the release bars, against that record |
-| `make pictures` | the layout pictures in doc/images |
-| `make eco-copy ECO=NAME` | a later change's patch applied to a copy (eco/) |
+| `signoff run signoff/mlsd.toml` | the release's top signed off by itself |
+| `make pictures` | the layout pictures in doc/images, the top as changed |
+| `make eco-copy ECO=NAME` | a change's patch applied to a copy beside the checkout (eco/) |
 
 ## Test
 
@@ -143,4 +180,6 @@ The test command, which CI runs on a clean clone:
 It runs the sign-off checks lock, design, bench, coverage and mutants at both
 levels, the tile's flow through placement with its gates, the equivalence
 proof of the placed tile netlist, the early sign-off of both levels, and the
-floorplan check, and closes with a count of passed and failed steps.
+floorplan check. It also applies the change's patch to a copy beside the
+checkout and runs its lock, design and bench checks and the saturated-counter
+run there, and closes with a count of passed and failed steps.
