@@ -158,3 +158,15 @@ passed the fabric chain and timed out at its 170 s limit beside the sign-off
 run, and the sign-off run itself was stopped by the kernel for want of
 memory after 6 minutes, with the own checks and the bump step beside it. The
 changed top's whole sign-off with the release bars was started again alone.
+
+Started alone, the changed top's sign-off passed in 55 minutes::
+
+    SIGNOFF PASS mlsd_counter_clear: 32 passed; not applicable: antenna, rebuilt
+
+The fault check planted the decode mutant and the bench caught it, and the
+record check found all 21 figures within 2% of S5's. The scan shift
+simulation and the level figures ran afterwards in the clone: scan shift 37
+passed (chains of 1,610, 1,611 and 240 flops), level figures 7 passed (tile
+power 13.6992 mW in the change's configuration as recorded, static drop
+0.71% + 0.86% = 1.57%). With R3's tile sign-off, both levels of release 1.2
+are signed off with the release bars from one clean checkout of 40c637b.

@@ -250,3 +250,15 @@ and fill.
      - as S5, tile as S3
      - as S5, tile as S3
      - ``eco_counter_clear.rst``
+   * - R3b
+     - mlsd
+     - 40c637b
+     - in R3's clone: the changed top's whole sign-off with the release bars alone, SIGNOFF PASS (32 passed); bump step open on VSS as listed; every own check passing
+     - +169.6, flat +50.2
+     - 0
+     - +10.2, flat +10.0 (FF)
+     - as E1
+     - 0 router violations; drc passed
+     - as S5
+     - as S5
+     - ``eco_counter_clear.rst``

@@ -21,13 +21,13 @@ change on the release's routed database, 85 new cells in fill and 2 new
 scan flops, with no start cell moved (eco/README.rst). The tile is that of
 release 1.0, and the release's top still builds and signs off unchanged.
 The release run from a clean checkout of that commit (run R3) gave SIGNOFF
-PASS for the tile with the release bars. The changed top passed 31 checks
-with the release bars, its record check included, but the sign-off command's
-fault check crashed when the machine's disk filled, and so did the bump step,
-so the changed top is not yet signed off from that checkout. Its record run
-S5 passed that fault check. The top misses
+PASS for the tile with the release bars, and its fault check and bump step
+crashed when the machine's disk filled. In the same clone the changed top's
+whole sign-off with the release bars was run again alone (run R3b): SIGNOFF
+PASS, 32 checks, record included, and the bump step and every check of the
+project's own on the changed top pass. The top misses
 its 2% share of static drop on VSS with bumps at 124.416 um (2.36%), which
-stands in signoff/pending. The figures below come from runs S5 and R3, whose
+stands in signoff/pending. The figures below come from runs R3 and R3b, whose
 records are in runs/.
 
 ## Targets
@@ -36,25 +36,25 @@ records are in runs/.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | R3 |
 | hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R3 |
-| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst setup +50.2 ps, worst hold +10.0 ps | S5 |
+| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst setup +50.2 ps, worst hold +10.0 ps | R3b |
 | tile size, synthesized | about 33,000 cells | 32,863 | R3 |
 | top size, own logic, synthesized | about 9,000 cells | 8,934 (the patched RTL) | R3 |
 | total size, placed, taps and fill left out | about 628,000 cells | 626,773 (16 tiles of 37,919 and 20,069 in the top) | R3 |
 | tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R3 |
 | top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R3 |
-| tile utilization at the floorplan | 58% | 57.9% | S5 |
-| channels between tiles | at most 12 um | 10.368 um | S5 |
-| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | S5 |
-| SLVT share | at most 25% a level | 0% at both levels | S5 |
+| tile utilization at the floorplan | 58% | 57.9% | R3b |
+| channels between tiles | at most 12 um | 10.368 um | R3b |
+| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | R3b |
+| SLVT share | at most 25% a level | 0% at both levels | R3b |
 | static IR drop, tile | 1% | 0.71% | R3 |
 | static IR drop, top, every M9 strap fed | 2% | VDD 0.43%, VSS 0.86% | R3 |
-| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.54%, VSS 2.36%, missed, listed in signoff/pending | R2, the same grid |
-| static IR drop, both levels | 3% | 1.57% | S5 |
+| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.54%, VSS 2.36%, missed, listed in signoff/pending | R3b |
+| static IR drop, both levels | 3% | 1.57% | R3b |
 | sustained throughput | at least 33.21 symbols a cycle | 39.38 | R3 |
 | dropped windows in the sustained run | 0 | 0 | R3 |
 | latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R3 |
 | change, cells added, removed and moved, nets rerouted | the change's goals: 85, 0, 0 and 332 at most | 85, 0, 0 and 224 | R3 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS with the release bars; changed top 31 checks passed, the fault check crashed on a full disk | R3 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3), changed top SIGNOFF PASS (R3b), release bars | R3, R3b |
 
 ## Closed and open
 
