@@ -45,7 +45,7 @@ $(TILE_EQUIV)/pass: $(TILE_EQUIV)/job.yaml $(TILE_EQUIV)/in/ref.v $(TILE_EQUIV)/
 
 # changed top after an ECO against the patched RTL, with the tiles compared at their pins
 # the Makefile sets ECO and ECO_TOP only after this file is read, to these same values
-ECO ?= counter_clear
+ECO ?= reset_hold
 ECO_TOP ?= $(BUILD)/eco/$(ECO)/mlsd
 ECO_NETLIST ?= $(ECO_TOP)/final.v
 ECO_EQUIV ?= $(ECO_TOP)/equiv
@@ -87,4 +87,37 @@ $(ECO_EQUIV)/pass: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/n
 	cd $$(realpath $(ECO_EQUIV)) && $(EQUIV_RUN) job.yaml > check.log 2>&1 || \
 	    (status=$$?; tail -20 check.log; echo "equivalence: eqcheck ended with exit $$status, only 0 passes"; exit 1)
 	@grep -h 'Verdict' $(ECO_EQUIV)/check.log
+	@touch $@
+
+# the spared tile against the tile's RTL, with the same reference and inner stages as the placed
+# tile's check; the spares are new cells whose outputs nothing reads
+# the Makefile sets SPARE_TILE only after this file is read, to this same value
+SPARE_TILE ?= $(BUILD)/eco/reset_hold/mlsd_tile
+SPARE_EQUIV = $(SPARE_TILE)/equiv
+.PHONY: equiv-spare-tile
+equiv-spare-tile: $(SPARE_EQUIV)/pass
+
+$(SPARE_EQUIV)/in/net.v: $(SPARE_TILE)/final.v tools/remove_outputs.py
+	@mkdir -p $(@D)
+	python3 tools/remove_outputs.py scan_out < $< > $@
+
+$(SPARE_EQUIV)/in/ref.v: $(TILE_EQUIV)/in/ref.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $<.boxes $@.boxes
+
+$(SPARE_EQUIV)/in/stages/ladder.txt: $(TILE_EQUIV)/in/stages/ladder.txt
+	@rm -rf $(SPARE_EQUIV)/in/stages
+	@mkdir -p $(SPARE_EQUIV)/in
+	cp -r $(TILE_EQUIV)/in/stages $(SPARE_EQUIV)/in/stages
+
+$(SPARE_EQUIV)/job.yaml: tools/equiv_spare_tile.yaml $(LIBS)
+	@mkdir -p $(@D)
+	sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" $< > $@
+
+$(SPARE_EQUIV)/pass: $(SPARE_EQUIV)/job.yaml $(SPARE_EQUIV)/in/ref.v $(SPARE_EQUIV)/in/net.v $(SPARE_EQUIV)/in/stages/ladder.txt
+	@rm -f $@
+	cd $$(realpath $(SPARE_EQUIV)) && $(EQUIV_RUN) job.yaml > check.log 2>&1 || \
+	    (status=$$?; tail -20 check.log; echo "equivalence: eqcheck ended with exit $$status, only 0 passes"; exit 1)
+	@grep -h 'Verdict' $(SPARE_EQUIV)/check.log
 	@touch $@
