@@ -80,7 +80,7 @@ include tools/equiv.mk
 
 # continuous integration: each step runs, the failures are counted
 .PHONY: ci bench-top bench-tile
-CI_STEPS = bench-top bench-tile eco-bench eco-saturation place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_STEPS = bench-top bench-tile eco-bench eco-saturation eco-resets place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 
@@ -163,14 +163,16 @@ $(TILE_VIEW_DIR)/mlsd_tile_%.lib: $(TILE_VIEW_DIR)/views.sum $(call TILE_CORNER_
 SIM_BUILD = $(BUILD)/sim
 SIM_TIMEOUT = 170
 CELL_MODELS = $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM)/verilog/stdcell/empty.v)
-SCAN_TILE_NETLIST ?= $(TILE)/final.v
+# the routed tile under the own checks, the release's or a spared one
+CHECK_TILE ?= $(TILE)
+SCAN_TILE_NETLIST ?= $(CHECK_TILE)/final.v
 # the routed top under the own checks, the release's or a changed one
 CHECK_TOP ?= $(TOP)
 SCAN_TOP_NETLIST ?= $(CHECK_TOP)/final.v
-SCAN_TILE_CHAINS ?= $(TILE)/scan_chains.txt
+SCAN_TILE_CHAINS ?= $(CHECK_TILE)/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(CHECK_TOP)/scan_chains.txt
 XCHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
-XCHECK_NETLISTS ?= $(TILE)/final.v $(CHECK_TOP)/final.v
+XCHECK_NETLISTS ?= $(CHECK_TILE)/final.v $(CHECK_TOP)/final.v
 
 # the kit's models name the RVT cells only, so run-time copies under the LVT names serve the rest
 $(SIM_BUILD)/cells.f: $(CELL_MODELS)
@@ -228,6 +230,7 @@ scan-sim: $(SIM_BUILD)/cells.f
 	@$(call sim_check,scan_chip,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_TOP_CHAINS),\
 	  -f $(SIM_BUILD)/cells.f $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/scan_shift.sv tb/scan/scan_chip_tb.sv \
 	  $(SIM_TOP) scan_chip_tb +scan_lengths=$(SIM_BUILD)/scan_chip_lengths.txt)
+	@echo "note  $$(cat $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) 2>/dev/null | grep -cE '^ *SDF[A-Za-z0-9_]+ +spare_g[0-9]+_flop_[0-9]+ ') spare flops in the netlists stand outside the chains with their inputs tied, and are not shifted"
 	@$(call sim_summary,scan_tile scan_chip)
 
 # the top's RTL and its routed netlist, from X, through both resets, idle time and traffic
@@ -236,6 +239,7 @@ xcheck: $(SIM_BUILD)/cells.f
 	  -f $(SIM_BUILD)/cells.f $(XCHECK_RTL) tb/xcheck/xcheck_tb.sv $(SIM_TOP) xcheck_tb)
 	@$(call sim_check,xcheck_netlist,$(XCHECK_NETLISTS),\
 	  -f $(SIM_BUILD)/cells.f $(XCHECK_NETLISTS) tb/xcheck/xcheck_tb.sv $(SIM_TOP) xcheck_tb)
+	@echo "note  $$(cat $(XCHECK_NETLISTS) 2>/dev/null | grep -cE '^ *[A-Za-z0-9_]+ +spare_g[0-9]+_[a-z0-9_]+ ') spare cells in the netlists, tied and with no output read, reach no output that the check samples"
 	@$(call sim_summary,xcheck_rtl xcheck_netlist)
 
 # flat timing of the top with every tile's routed netlist and parasitics, and the figures of both
@@ -245,8 +249,8 @@ xcheck: $(SIM_BUILD)/cells.f
 FLAT = $(BUILD)/mlsd_flat
 FLAT_RUNS = func_SS func_FF shift_SS shift_FF
 FLAT_SDC_DIR = sdc
-FLAT_ENV = RESULTS=$(FLAT) REPORT=$(FLAT)/report.txt TOP_NETLIST=$(CHECK_TOP)/final.v TILE_NETLIST=$(TILE)/final.v \
-           TOP_SPEF=$(CHECK_TOP)/final.spef TILE_SPEF=$(TILE)/final.spef
+FLAT_ENV = RESULTS=$(FLAT) REPORT=$(FLAT)/report.txt TOP_NETLIST=$(CHECK_TOP)/final.v TILE_NETLIST=$(CHECK_TILE)/final.v \
+           TOP_SPEF=$(CHECK_TOP)/final.spef TILE_SPEF=$(CHECK_TILE)/final.spef
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -277,18 +281,21 @@ FIGURES_SIGNOFF ?= $(BUILD)/signoff
 FIGURES_TOP_NAME ?= mlsd
 FIGURES_TOP_CONFIG ?= signoff/mlsd.toml
 FIGURES_TOP_DEF_NAME ?= $(CHECK_TOP)/final.def
+FIGURES_TILE_NAME ?= mlsd_tile
+FIGURES_TILE_DEF_NAME ?= $(CHECK_TILE)/final.def
 FIGURES_ENV = REPORT=$(FLAT)/figures.txt SDC_FILE=sdc/mlsd.func.sdc SIGNOFF_DIR=$(FIGURES_SIGNOFF) \
-              TILE_DEF=$(TILE)/final.def TOP_DEF=$(CHECK_TOP)/final.def TOP_DEF_NAME=$(FIGURES_TOP_DEF_NAME) \
-              TOP_NAME=$(FIGURES_TOP_NAME) TOP_CONFIG=$(FIGURES_TOP_CONFIG)
+              TILE_DEF=$(CHECK_TILE)/final.def TOP_DEF=$(CHECK_TOP)/final.def TOP_DEF_NAME=$(FIGURES_TOP_DEF_NAME) \
+              TOP_NAME=$(FIGURES_TOP_NAME) TOP_CONFIG=$(FIGURES_TOP_CONFIG) \
+              TILE_NAME=$(FIGURES_TILE_NAME) TILE_DEF_NAME=$(FIGURES_TILE_DEF_NAME)
 
 level-figures: $(call TILE_CORNER_LIBS,SS)
 	@mkdir -p $(FLAT)
 	@rm -f $(FLAT)/figures.txt
-	@$(FIGURES_ENV) LEVEL=tile DATABASE=$(TILE)/final.odb SPEF_FILE=$(TILE)/final.spef SDC_FILE=sdc/mlsd_tile.func.sdc \
+	@$(FIGURES_ENV) LEVEL=tile DATABASE=$(CHECK_TILE)/final.odb SPEF_FILE=$(CHECK_TILE)/final.spef SDC_FILE=sdc/mlsd_tile.func.sdc \
 	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS)" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_tile.log 2>&1 \
 	  || echo "tile  figures not read, see $(FLAT)/figures_tile.log  fail" >> $(FLAT)/figures.txt
 	@$(FIGURES_ENV) LEVEL=top DATABASE=$(CHECK_TOP)/final.odb SPEF_FILE=$(CHECK_TOP)/final.spef \
-	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS) $(TOP_TILE_LIB)" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_top.log 2>&1 \
+	  LIBERTY_FILES="$(call TILE_CORNER_LIBS,SS) $(CHECK_TILE)/views/mlsd_tile_SS.lib" $(PNR_RUN) flow/level_figures.tcl > $(FLAT)/figures_top.log 2>&1 \
 	  || echo "top   figures not read, see $(FLAT)/figures_top.log  fail" >> $(FLAT)/figures.txt
 	@$(call close_report,$(FLAT)/figures.txt,7)
 
@@ -308,15 +315,17 @@ pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(ECO_TOP)/final.
 .PHONY: signoff release
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures equiv-eco eco-saturation
-ECO_CHECKS = CHECK_TOP=$(ECO_TOP) CHECK_PLACED_TOP=$(ECO_TOP)/final.def \
+OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures equiv-eco eco-saturation \
+             $(if $(filter reset_hold,$(ECO)),eco-resets equiv-spare-tile)
+ECO_CHECKS = CHECK_TOP=$(ECO_TOP) CHECK_PLACED_TOP=$(ECO_TOP)/final.def CHECK_TILE=$(ECO_TILE) \
+             $(if $(filter $(TILE),$(ECO_TILE)),,CHECK_PLACED_TILE=$(ECO_TILE)/final.def FIGURES_TILE_NAME=mlsd_tile_spares FIGURES_TILE_DEF_NAME=build/mlsd_tile/final.def) \
              XCHECK_RTL="$(sort $(addprefix $(ECO_COPY)/,$(TILE_RTL) $(TOP_RTL)))" \
              FIGURES_SIGNOFF=$(ECO_BUILD)/signoff FIGURES_TOP_NAME=mlsd_$(ECO) \
              FIGURES_TOP_CONFIG=$(ECO_COPY)/signoff/mlsd_$(ECO).toml FIGURES_TOP_DEF_NAME=build/mlsd/final.def
-signoff: gds-tile views-tile eco-synth eco-change eco-gds eco-views
+signoff: eco-tile-all eco-synth eco-change eco-gds eco-views
 	@status=0; \
 	$(MAKE) --no-print-directory eco-copy > /dev/null || status=1; \
-	( cd $(ECO_COPY) && signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
+	( $(ECO_TILE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
 	( $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
 	echo "=== bumps at 124.416 um"; \
 	( cd $(ECO_COPY) && signoff run signoff/mlsd_$(ECO)_bumps124.toml --only power,ir -j $(SIGNOFF_CORES) \
@@ -332,62 +341,136 @@ signoff: gds-tile views-tile eco-synth eco-change eco-gds eco-views
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
 
-# later changes, each an ECO on the routed top of the release: eco/NAME.patch holds the RTL,
-# document, testbench and configuration changes, made with git diff from the release commit, and
-# eco/NAME.tcl the gate-level change on the routed database. The patch is applied to a copy of the
-# committed files beside the checkout, where the sign-off command finds the same locked limits as
-# here; the copy's build folder lies in this build, and takes the tile and the libraries of this
-# build through links. The tile is signed off again in the copy, since the top's bench tests it
-# where it stands and its run must be of the patched RTL.
-ECO ?= counter_clear
+# later changes, each an ECO on the routed top of the release before it: eco/NAME.patch holds the
+# RTL, document, testbench and configuration changes, made with git diff from the patched copy of
+# the change before, and eco/NAME.tcl the gate-level change on that change's routed database. The
+# patches are applied in turn to a copy of the committed files beside the checkout, where the
+# sign-off command finds the same locked limits as here; the copy's build folder lies in this build,
+# and takes the libraries, the start and the tile of this build through links. The tile is signed
+# off again in the copy, since the top's bench tests it where it stands and its run must be of the
+# patched RTL. reset_hold also puts spare cells into both levels, the tile's by a stage of its own
+# on the release's routed tile.
+ECO ?= reset_hold
+ECO_PATCHES_counter_clear = counter_clear
+ECO_PATCHES_reset_hold = counter_clear reset_hold
+ECO_PATCHES = $(ECO_PATCHES_$(ECO))
+ECO_START_counter_clear = mlsd
+ECO_START_reset_hold = eco/counter_clear/mlsd
+ECO_START = $(BUILD)/$(ECO_START_$(ECO))
+SPARE_TILE ?= $(BUILD)/eco/reset_hold/mlsd_tile
+ECO_TILE_counter_clear = $(TILE)
+ECO_TILE_reset_hold = $(SPARE_TILE)
+ECO_TILE = $(ECO_TILE_$(ECO))
 ECO_COPY = $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-$(ECO)
 ECO_BUILD = $(BUILD)/eco/$(ECO)
 ECO_TOP = $(ECO_BUILD)/mlsd
 ECO_RTL = $(addprefix $(ECO_COPY)/,$(TOP_RTL))
 ECO_SIGNOFF = cd $(ECO_COPY) && signoff run signoff/mlsd_$(ECO).toml
+ECO_TILE_SIGNOFF = cd $(ECO_COPY) && signoff run signoff/$(if $(filter $(TILE),$(ECO_TILE)),mlsd_tile,mlsd_tile_spares).toml
+ECO_TOP_ENV = $(TOP_ENV) RESULTS=$(ECO_TOP) TILE_LEF=$(ECO_TILE)/views/mlsd_tile.lef TILE_LIBERTY=$(ECO_TILE)/views/mlsd_tile_SS.lib
 
 .PHONY: eco-copy eco-synth eco-change eco-gds eco-views eco-bench
 eco-copy:
-	@test -f "eco/$(ECO).patch" || { echo "eco-copy: no eco/$(ECO).patch"; exit 1; }
+	@for name in $(ECO_PATCHES); do test -f "eco/$$name.patch" || { echo "eco-copy: no eco/$$name.patch"; exit 1; }; done
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY) $(ECO_TOP) $(ECO_BUILD)/signoff
 	git archive HEAD | tar -x -C $(ECO_COPY)
-	patch -d $(ECO_COPY) -p1 < eco/$(ECO).patch
+	for name in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 < eco/$$name.patch || exit 1; done
 	ln -sfn $(abspath $(ECO_BUILD)) $(ECO_COPY)/build
-	ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile
+	$(if $(filter $(TILE),$(ECO_TILE)),ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile,test -d $(ECO_TILE))
+	ln -sfn ../../mlsd_tile $(ECO_BUILD)/tile_release
 	ln -sfn ../../lib $(ECO_BUILD)/lib
-	ln -sfn ../../mlsd $(ECO_BUILD)/release
+	ln -sfn $(shell realpath -m --relative-to=$(ECO_BUILD) $(ECO_START)) $(ECO_BUILD)/release
+
+# spare cells in the routed tile of the release, in fill; the tile's pins, abstract and function stay
+.PHONY: spare-tile spare-tile-views
+SPARE_TILE_VIEWS = $(SPARE_TILE)/views
+spare-tile: $(SPARE_TILE)/final.odb $(SPARE_TILE)/final.gds $(SPARE_TILE)/final.png
+spare-tile-views: $(SPARE_TILE_VIEWS)/mlsd_tile.lef $(SPARE_TILE_VIEWS)/mlsd_tile.v $(foreach corner,SS TT FF,$(SPARE_TILE_VIEWS)/mlsd_tile_$(corner).lib)
+
+$(SPARE_TILE)/spares.sum: $(TILE)/final.odb $(TILE)/synth.v $(TILE)/scan_chains.txt eco/tile_spares.tcl flow/spares.tcl flow/eco.tcl \
+                          $(TILE_FLOW) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(SPARE_TILE)/final.odb $(SPARE_TILE)/final.def $(SPARE_TILE)/final.v $(SPARE_TILE)/final.spef &: $(SPARE_TILE)/spares.sum
+	$(TILE_CORNER_ENV) RESULTS=$(SPARE_TILE) START_DB=$(TILE)/final.odb \
+	$(PNR_RUN) eco/tile_spares.tcl > $(SPARE_TILE)/spares.log 2>&1 || (tail -20 $(SPARE_TILE)/spares.log; exit 1)
+	cp $(TILE)/synth.v $(TILE)/scan_chains.txt $(SPARE_TILE)/
+
+$(SPARE_TILE)/final.gds: $(SPARE_TILE)/final.def flow/tile/gds.tcl $(TILE_FLOW)
+	$(TILE_ENV) RESULTS=$(SPARE_TILE) tclsh flow/tile/gds.tcl > $(SPARE_TILE)/gds.log 2>&1 || (tail -20 $(SPARE_TILE)/gds.log; exit 1)
+
+$(SPARE_TILE)/final.png: $(SPARE_TILE)/final.def flow/tile/image.tcl $(TILE_FLOW)
+	QT_QPA_PLATFORM=offscreen $(TILE_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_init -exit flow/tile/image.tcl > $(SPARE_TILE)/final_image.log 2>&1
+
+$(SPARE_TILE_VIEWS)/views.sdc: sdc/mlsd_tile.func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(SPARE_TILE_VIEWS)/views.sum: $(SPARE_TILE)/final.odb $(SPARE_TILE_VIEWS)/views.sdc flow/tile/views.tcl $(TILE_FLOW) FORCE
+	$(stamp)
+
+# the abstract must come back as the release's, since the top is placed and routed on that one;
+# only the obstructions of the threshold implant layers follow the spares, which are no routing layers
+abstract_routing = awk '/^ *LAYER / { implant = ($$2 ~ /VT[NP]$$/) } !(implant && /^ *RECT/)' $(1)
+$(SPARE_TILE_VIEWS)/mlsd_tile.lef $(SPARE_TILE_VIEWS)/mlsd_tile.v &: $(SPARE_TILE_VIEWS)/views.sum $(TILE_VIEW_DIR)/mlsd_tile.lef
+	$(TILE_ENV) RESULTS=$(SPARE_TILE) VIEW=abstract VIEW_DIR=$(SPARE_TILE_VIEWS) $(PNR_RUN) flow/tile/views.tcl > $(SPARE_TILE_VIEWS)/abstract.log 2>&1 || (tail -20 $(SPARE_TILE_VIEWS)/abstract.log; exit 1)
+	@$(MAKE) --no-print-directory spare-abstract-check SPARE_ABSTRACT=$(SPARE_TILE_VIEWS)/mlsd_tile.lef || { rm -f $(SPARE_TILE_VIEWS)/mlsd_tile.lef; exit 1; }
+
+# pins and routing obstructions of an abstract against the release's
+.PHONY: spare-abstract-check
+SPARE_ABSTRACT ?= $(SPARE_TILE_VIEWS)/mlsd_tile.lef
+spare-abstract-check:
+	@$(call abstract_routing,$(TILE_VIEW_DIR)/mlsd_tile.lef) > $(SPARE_TILE_VIEWS)/release_routing.lef
+	@$(call abstract_routing,$(SPARE_ABSTRACT)) > $(SPARE_TILE_VIEWS)/spared_routing.lef
+	@if cmp -s $(SPARE_TILE_VIEWS)/release_routing.lef $(SPARE_TILE_VIEWS)/spared_routing.lef; then \
+	  echo "pass  $(SPARE_ABSTRACT): pins and routing obstructions as the release's, $$(grep -c . $(SPARE_TILE_VIEWS)/spared_routing.lef) lines"; \
+	else \
+	  echo "FAIL  $(SPARE_ABSTRACT): pins or routing obstructions differ from the release's"; \
+	  diff $(SPARE_TILE_VIEWS)/release_routing.lef $(SPARE_TILE_VIEWS)/spared_routing.lef | head -5; exit 1; \
+	fi
+
+$(SPARE_TILE_VIEWS)/mlsd_tile_%.lib: $(SPARE_TILE_VIEWS)/views.sum $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
+	$(TILE_ENV) RESULTS=$(SPARE_TILE) VIEW=timing CORNER=$* VIEW_DIR=$(SPARE_TILE_VIEWS) VIEW_SDC=$(SPARE_TILE_VIEWS)/views.sdc \
+	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*)" $(PNR_RUN) flow/tile/views.tcl > $(SPARE_TILE_VIEWS)/timing_$*.log 2>&1 || (tail -20 $(SPARE_TILE_VIEWS)/timing_$*.log; exit 1)
+
+# the tile that a change is built on, and its views
+.PHONY: eco-tile-all
+eco-tile-all: $(if $(filter $(TILE),$(ECO_TILE)),gds-tile views-tile,gds-tile views-tile spare-tile spare-tile-views)
 
 # the changed RTL synthesized as the release's was, for the equivalence of the changed top
 eco-synth: $(ECO_TOP)/synth.v
 
-$(ECO_TOP)/synth.sum: eco/$(ECO).patch $(SYNTH_SCRIPT) tools/tools.mk $(LIBS) $(TOP_TILE_LIB) FORCE
+$(ECO_TOP)/synth.sum: $(addprefix eco/,$(addsuffix .patch,$(ECO_PATCHES))) $(SYNTH_SCRIPT) tools/tools.mk $(LIBS) $(ECO_TILE)/views/mlsd_tile_SS.lib FORCE
 	$(stamp)
 
 $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
 	$(MAKE) --no-print-directory eco-copy
 	SYNTH_TOP=mlsd SYNTH_RTL="$(ECO_RTL)" SYNTH_BLACKBOXES=mlsd_tile SYNTH_SDC=sdc/mlsd.func.sdc \
-	SYNTH_LIBS="$(LIBS) $(TOP_TILE_LIB)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(LIBS) $(ECO_TILE)/views/mlsd_tile_SS.lib" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_NETLIST=$@ SYNTH_REPORT=$(ECO_TOP)/synth_report.txt \
 	$(SYNTH_RUN) > $(ECO_TOP)/synth.log 2>&1 || (tail -20 $(ECO_TOP)/synth.log; exit 1)
 
-# the gate-level change on the release's routed top, with the new flops in its scan chains
+# the gate-level change on the routed top it starts from, with the new flops in its scan chains
 eco-change: $(ECO_TOP)/final.odb
 
-$(ECO_TOP)/eco.sum: $(TOP)/final.odb $(TOP)/scan_chains.txt eco/$(ECO).tcl flow/eco.tcl flow/top/bands.tcl $(TOP_FLOW) $(TOP_SDC) FORCE
+ECO_INPUTS_reset_hold = flow/spares.tcl $(foreach view,mlsd_tile.lef mlsd_tile_SS.lib mlsd_tile_FF.lib,$(SPARE_TILE_VIEWS)/$(view))
+$(ECO_TOP)/eco.sum: $(ECO_START)/final.odb $(ECO_START)/scan_chains.txt eco/$(ECO).tcl flow/eco.tcl flow/top/bands.tcl \
+                    $(TOP_FLOW) $(TOP_SDC) $(ECO_INPUTS_$(ECO)) FORCE
 	$(stamp)
 
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/scan_chains.txt &: $(ECO_TOP)/eco.sum
-	$(TOP_ENV) $(TOP_FAST_ENV) RESULTS=$(ECO_TOP) START_DB=$(TOP)/final.odb SCAN_CHAINS_IN=$(TOP)/scan_chains.txt \
-	$(PNR_RUN) eco/$(ECO).tcl > $(ECO_TOP)/eco.log 2>&1 || (tail -20 $(ECO_TOP)/eco.log; exit 1)
+	@mkdir -p $(ECO_TOP)
+	$(ECO_TOP_ENV) $(TOP_FAST_ENV) TILE_FAST_LIBERTY=$(ECO_TILE)/views/mlsd_tile_FF.lib START_DB=$(ECO_START)/final.odb \
+	SCAN_CHAINS_IN=$(ECO_START)/scan_chains.txt $(PNR_RUN) eco/$(ECO).tcl > $(ECO_TOP)/eco.log 2>&1 || (tail -20 $(ECO_TOP)/eco.log; exit 1)
 
 eco-gds: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
-	$(TOP_ENV) RESULTS=$(ECO_TOP) TILE_GDS=$(TILE)/final.gds tclsh flow/top/gds.tcl > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
+	$(ECO_TOP_ENV) TILE_GDS=$(ECO_TILE)/final.gds tclsh flow/top/gds.tcl > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
 
 $(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 openroad -no_init -exit flow/top/picture.tcl > $(ECO_TOP)/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(ECO_TILE)/views/mlsd_tile.lef DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 openroad -no_init -exit flow/top/picture.tcl > $(ECO_TOP)/final_picture.log 2>&1
 
 # hand-off views of the changed top, as the release's are written
 ECO_VIEW_DIR = $(ECO_TOP)/views
@@ -402,15 +485,29 @@ $(ECO_VIEW_DIR)/views.sum: $(ECO_TOP)/final.odb $(ECO_VIEW_DIR)/mlsd.func.sdc fl
 	$(stamp)
 
 $(ECO_VIEW_DIR)/mlsd.lef $(ECO_VIEW_DIR)/mlsd.v &: $(ECO_VIEW_DIR)/views.sum
-	$(TOP_ENV) RESULTS=$(ECO_TOP) VIEW=abstract VIEW_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/abstract.log; exit 1)
+	$(ECO_TOP_ENV) VIEW=abstract VIEW_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/abstract.log; exit 1)
 
-$(ECO_VIEW_DIR)/mlsd_%.lib: $(ECO_VIEW_DIR)/views.sum $(TILE)/views/mlsd_tile_%.lib $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
-	$(TOP_ENV) RESULTS=$(ECO_TOP) VIEW=timing CORNER=$* VIEW_DIR=$(ECO_VIEW_DIR) VIEW_SDC=$(ECO_VIEW_DIR)/mlsd.func.sdc \
-	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*) $(TILE)/views/mlsd_tile_$*.lib" $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/timing_$*.log; exit 1)
+$(ECO_VIEW_DIR)/mlsd_%.lib: $(ECO_VIEW_DIR)/views.sum $(ECO_TILE)/views/mlsd_tile_%.lib $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
+	$(ECO_TOP_ENV) VIEW=timing CORNER=$* VIEW_DIR=$(ECO_VIEW_DIR) VIEW_SDC=$(ECO_VIEW_DIR)/mlsd.func.sdc \
+	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*) $(ECO_TILE)/views/mlsd_tile_$*.lib" $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/timing_$*.log; exit 1)
 
 # the patched copy's lock, design and bench checks, for continuous integration
 eco-bench: eco-copy
 	$(ECO_SIGNOFF) --only lock,design,bench -j $(CI_CORES) --out build/signoff/mlsd_$(ECO).ci
+
+# the reset-pulse run of the bench, outside the sign-off bench's runs; its last line must be BENCH
+# PASS. bench-resets runs in the folder it is called in, so that a fault planted in a copy is run there.
+.PHONY: bench-resets eco-resets
+bench-resets:
+	@mkdir -p $(SIM_BUILD)
+	@test -f tb/mlsd_tb.sv || { echo "FAIL bench-resets: no bench"; exit 1; }
+	@timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) -f tb/files.f $(SIM_TOP) mlsd_tb +test=reset_pulses +period_ns=1.25 \
+	  > $(SIM_BUILD)/reset_pulses.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/reset_pulses.log | head -20; tail -2 $(SIM_BUILD)/reset_pulses.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/reset_pulses.log)" = "BENCH PASS"
+
+eco-resets: eco-copy
+	$(MAKE) -C $(ECO_COPY) --no-print-directory bench-resets
 
 # the patch's run of a clear of saturated counters, under a wrapper that deposits the limit into the
 # counters, which the sign-off bench may not do; its last line must be BENCH PASS

@@ -262,13 +262,11 @@ documents, and C8 is covered by checks of the changed top.
        field at its reset value. It needs a core reset of about five core
        cycles or less.
      - serious
-     - None in release 1.2. The fix holds blocked, and core-up low, for
-       about 11 core cycles after the internal reset starts, which moves the
-       documented end bound of the ERROR window, so it is a change of its
-       own. Software that resets the core for longer than 5 core cycles, or
-       makes no access during a reset, does not meet it. Open.
-     - no bench run makes a write on a stale core-up flag; the scratch
-       simulation shows the fault
+     - Fixed in release 1.3 (Review of the write hold, below). Release 1.2
+       itself has no fix; software that resets the core for longer than 5
+       core cycles, or makes no access during a reset, does not meet it.
+     - closed by the reset_pulses run, which fails 16 cases on release
+       1.2's RTL and passes on release 1.3's (run record of the write hold)
    * - C2
      - A clear waiting at a core reset, acknowledged just before the ERROR
        window opens, ends OKAY, while the new row of the interface said
@@ -336,3 +334,145 @@ first access after either reset, a long core reset, unknown values at power-up
 (the clears are gated by apply, which resets), the decode of 0x010 to 0x01C
 and of wrong sizes and alignments, and the other registers. The bench covers
 them in the ``ahb`` run and the saturation run (tb/README.rst).
+
+Review of the write hold
+------------------------
+
+The fix of C1 in release 1.3 holds the core's write handshake blocked for 11
+core cycles after the internal reset is released, and then until the
+synchronized request falls, and raises core-up 12 cycles after the release.
+It was reviewed with only the requirements, the specification, the interface
+description, the integration notes and the change, with the RTL of the core
+registers, the slave, the synchronizers and their wiring in the top, without
+the bench. The cases were worked cycle by cycle and run in a scratch
+simulation of those modules, about 1.1 million trials in all: 72,870 writes
+and 72,870 reads over ten handshake phases, 21 pulse widths from 0.2 to
+100 ns and falls swept 30 ns either side of the access, plus double pulses,
+fabric resets, test mode and power-up. The same sweep on release 1.2's core
+registers shows C1 in 1,508 trials, and the fix in none. The fix holds the
+rule in every case. The faults were in the documents, and each is fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - C1's case: a pulse of 0.2 ns to 8 core cycles with a write that
+       starts while the core-up flag still reads high. The request reaches
+       the core by the ninth core edge after the fall and falls by the
+       twelfth, while blocked holds until at least the sixteenth.
+     - sound
+     - none
+     - ``reset_pulses`` (CTRL and STEP writes at every fab_clk edge for
+       pulses of 0.4 ns, 0.9 ns, 1 to 8 and 40 cycles)
+   * - R2
+     - A write in each phase of the handshake when core_rst_n falls, from
+       before the request to the response. A capture or apply at the first
+       reset edge loses to the reset.
+     - sound
+     - none
+     - ``reset_pulses`` (the access from four fab_clk edges before the
+       fall to past the end bound)
+   * - R3
+     - A write in the handshake when the reset begins can end OKAY, where
+       the core acknowledged it before the window opened, while three texts
+       said ERROR. The reset then clears it.
+     - minor
+     - The interface's Access timing around resets and its row of a waiting
+       access, and the specification's Core reset, give ERROR or OKAY, and
+       say that no such write takes effect after the reset.
+     - ``reset_pulses`` (a write 4.3 ns before the fall ends OKAY after it,
+       and its effect is gone after the reset)
+   * - R4
+     - A read in place of the write, at every phase and length. A read
+       before the window opens returns the value from before the reset, and
+       one after the end bound waits for a copy taken after it.
+     - sound
+     - none
+     - ``reset_pulses`` (the CTRL read sweeps)
+   * - R5
+     - With a pulse shorter than the window takes to open, reads run OKAY,
+       ERROR, OKAY, against the row that said no access gets ERROR after the
+       first normal response.
+     - minor
+     - The row holds once the window has opened.
+     - ``reset_pulses`` (no ERROR after the first OKAY once the window has
+       opened)
+   * - R6
+     - The end bound of 16 core_clk plus 2 fab_clk cycles was exact with no
+       delay on the paths. With the delays that the constraints allow on
+       core_rst_n and on the core-up crossing (1.25 ns each), ERROR started
+       up to 26.9 ns after the rise, past the 25 ns bound. Release 1.2's
+       bound had no margin either.
+     - serious
+     - The end bound is 18 core_clk plus 3 fab_clk cycles (24 core_clk
+       cycles with the functional clocks): a core cycle for each path and a
+       fab_clk cycle of margin. The integration notes give the same wait.
+     - ``reset_pulses`` and ``core_reset`` check every ERROR against the
+       bound, without path delays; a run with those delays (a netlist with
+       its delays) was not made
+   * - R7
+     - Resets back to back, the second during the first one's hold.
+     - sound
+     - none
+     - ``reset_pulses`` (two pairs, the second pulse inside the hold)
+   * - R8
+     - fab_rst_n together with core_rst_n, and overlapping it. A write cut
+       by the fabric reset is applied whole or not at all.
+     - sound
+     - none
+     - ``reset_pulses`` (both resets together, with a 0.4 ns core pulse
+       and with both released together); the overlap is swept only in the
+       scratch simulation
+   * - R9
+     - Test mode bypasses the reset synchronizer's pair, so a pulse that
+       spans no core_clk edge is not seen. The hold covers the one-cycle
+       reset of a pulse over one edge.
+     - sound
+     - The interface says that every reset opens the window with test_mode
+       low.
+     - ``reset_pulses`` reports both pulses in test mode and does not judge
+       them, since the interface defines no access in test mode
+   * - R10
+     - The window's opening bound of 3 core_clk plus 3 fab_clk cycles, with
+       one fab_clk cycle of margin.
+     - sound
+     - none
+     - ``reset_pulses`` (reads on the 40-cycle reset) and ``core_reset``
+   * - R11
+     - The hold's assumption of a fab_clk period of at most twice the
+       core_clk period. It holds in the scratch simulation up to 5.5 times.
+     - sound
+     - none; the documented assumption stays
+     - not a bench item
+   * - R12
+     - A fab_clk that stops during a core reset lets the slave raise the
+       request after the hold, and the write is applied after the reset.
+     - minor
+     - The integration notes and the interface require fab_clk to run from
+       the fall of core_rst_n to the end bound.
+     - none; a limit of use
+   * - R13
+     - Power-up from unknown values. With both resets held low until both
+       clocks run, as the integration notes say, nothing in the handshake is
+       unknown after the release.
+     - sound
+     - none
+     - the four-state check of the RTL and the routed netlists
+   * - R14
+     - A write and a read after the end bound of every reset.
+     - sound
+     - none
+     - ``reset_pulses`` (every register against the model after each case)
+   * - R15
+     - A sub-cycle fall in the setup window of the synchronizer's second
+       flop gives a one-cycle internal reset. The hold still ends as
+       designed. Reasoned only.
+     - sound
+     - none
+     - no run; the one-cycle reset in test mode is reported, not judged

@@ -58,6 +58,11 @@ proc pass_through {master} {
     regexp {^(BUF|HB|INV|CKINV)} [$master getName]
 }
 
+# spare cells stand unused for later metal-only changes, and every count names them apart
+proc spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -65,6 +70,15 @@ proc driver_of {net} {
         }
     }
     return NULL
+}
+
+# a pin left open or held by a tie cell
+proc tied {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 1
+    }
+    set driver [driver_of [$iterm getNet]]
+    expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}}
 }
 
 # the clock port that reaches a register's clock pin, through buffers and clock gates
@@ -170,31 +184,42 @@ proc check_chains {block chains exempt} {
         }
     }
     set loose {}
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isSequential] && ![regexp {^ICG} [$master getName]] && ($exempt eq "" || ![regexp $exempt [$master getName]])} {
-            if {![dict exists $chained [$inst getName]]} {
+            if {[dict exists $chained [$inst getName]]} continue
+            # a spare flop stays off the chains only while its clock pin is tied; once a change
+            # clocks it, it is a register like any other
+            if {[spare $inst] && [tied [$inst findITerm CLK]]} {
+                incr spares
+            } else {
                 lappend loose [$inst getName]
             }
         }
     }
     check "scan coverage" [expr {[llength $loose] == 0}] \
-        "[dict size $chained] flops on chains, [llength $loose] off them[expr {[llength $loose] ? ", such as [lindex $loose 0]" : ""}]"
+        "[dict size $chained] flops on chains, [llength $loose] off them[expr {[llength $loose] ? ", such as [lindex $loose 0]" : ""}], $spares unused spare flops left out, clock pins tied"
 }
 
 proc check_slvt {block} {
     set cells 0
     set slvt 0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+        if {[spare $inst]} {
+            incr spares
+            continue
+        }
         incr cells
         if {[regexp {_SL$} [$master getName]]} {
             incr slvt
         }
     }
     set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
-    check "slvt share" [expr {$cells > 0 && $share <= 25.0}] [format "%d of %d cells, %.1f%% (at most 25%%)" $slvt $cells $share]
+    check "slvt share" [expr {$cells > 0 && $share <= 25.0}] [format "%d of %d cells, %.1f%% (at most 25%%), %d unused spare cells apart" $slvt $cells $share $spares]
 }
 
 proc layer_number {block name} {
@@ -337,15 +362,20 @@ if {$level eq "tile"} {
 
     # utilization at the floorplan
     set area 0
+    set spares 0
     foreach inst [$floorplan getInsts] {
         set master [$inst getMaster]
         if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+        if {[spare $inst]} {
+            incr spares
+            continue
+        }
         set area [expr {$area + [microns $floorplan [$master getWidth]] * [microns $floorplan [$master getHeight]]}]
     }
     set core [$floorplan getCoreArea]
     set core_area [expr {[microns $floorplan [$core dx]] * [microns $floorplan [$core dy]]}]
     set utilization [expr {100 * $area / $core_area}]
-    check "utilization" [expr {abs($utilization - 58) <= 3}] [format "%.1f%% of the core at the floorplan (58 +- 3)" $utilization]
+    check "utilization" [expr {abs($utilization - 58) <= 3}] [format "%.1f%% of the core at the floorplan (58 +- 3), %d unused spare cells apart" $utilization $spares]
 
     # outline
     set die [$block getDieArea]
@@ -534,12 +564,16 @@ if {$level eq "routed"} {
     set south 0
     set stray 0
     set north 0
+    set south_spares 0
+    set stray_spares 0
+    set north_spares 0
     foreach inst [$block getInsts] {
         set master_type [[$inst getMaster] getType]
-        if {[[$inst getMaster] isBlock] || $master_type ne "CORE"} continue
+        if {[[$inst getMaster] isBlock] || $master_type ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
         set box [$inst getBBox]
         if {[$box yMax] <= $south_top} {
             incr south
+            incr south_spares [spare $inst]
             set in_mouth 0
             foreach mouth $mouths {
                 if {[$box xMin] >= [lindex $mouth 0] && [$box xMax] <= [lindex $mouth 1]} {
@@ -548,13 +582,16 @@ if {$level eq "routed"} {
             }
             if {!$in_mouth} {
                 incr stray
+                incr stray_spares [spare $inst]
             }
         } elseif {[$box yMin] >= $north_bottom} {
             incr north
+            incr north_spares [spare $inst]
         }
     }
-    check "south strip" [expr {$stray == 0}] "$south cells below the lower row, $stray outside the mouths of channels [join [dict keys $south_channels] {, }]"
-    check "north strip" [expr {$north == 0}] "$north cells above the upper row"
+    check "south strip" [expr {$stray == 0}] \
+        "$south cells ($south_spares spare) below the lower row, $stray ($stray_spares spare) outside the mouths of channels [join [dict keys $south_channels] {, }]"
+    check "north strip" [expr {$north == 0}] "$north cells ($north_spares spare) above the upper row"
 
     # m7 signal wire over the lower row, which the south ports no longer need
     set lower_tiles {}
@@ -705,8 +742,9 @@ foreach inst [$block getInsts] {
     }
 }
 check "keep-outs" [expr {[llength $intruders] == 0}] \
-    "no cell within $tile_halo um of a tile, [llength $intruders] found[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}]"
+    "no cell within $tile_halo um of a tile, [llength $intruders] found ([llength [lsearch -all $intruders spare_*]] spare)[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}]"
 set channel_cells 0
+set channel_spares 0
 set tile_rows [list]
 foreach row {upper lower} {
     set first [lindex [set $row] 0 2]
@@ -719,11 +757,12 @@ foreach inst [$block getInsts] {
         lassign $span low high
         if {[$box yMin] < $high && [$box yMax] > $low} {
             incr channel_cells
+            incr channel_spares [spare $inst]
             break
         }
     }
 }
-check "channels clear" [expr {$channel_cells == 0}] "$channel_cells cells beside the tiles in the tile rows"
+check "channels clear" [expr {$channel_cells == 0}] "$channel_cells cells ($channel_spares spare) beside the tiles in the tile rows"
 
 # pin sides
 check_pin_sides $block {

@@ -27,10 +27,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# utilization and threshold flavours, fill, decaps and taps left out
+# utilization and threshold flavours, fill, decaps and taps left out; spare cells hold no
+# function until a metal-only change takes them, so they are given on a line of their own
 set cell_area 0
 set macro_area 0
 set flavours {}
+set spare_cells 0
+set spare_flops 0
+set spare_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -39,6 +43,12 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
+        incr spare_flops [$master isSequential]
+        set spare_area [expr {$spare_area + $area}]
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
         dict incr flavours $flavour
@@ -51,12 +61,19 @@ figure utilization [format "%.1f %%" [expr {100.0 * ($cell_area + $macro_area) /
 set cells [tcl::mathop::+ {*}[dict values $flavours]]
 set slvt [expr {[dict exists $flavours SL] ? [dict get $flavours SL] : 0}]
 figure "SLVT share" [format "%.1f %%" [expr {100.0 * $slvt / $cells}]] "at most 25 % of the cells" [judge [expr {$slvt <= 0.25 * $cells}]]
+figure "spare cells" $spare_cells [format "none, %d flops, %.2f %% of the core, for metal-only changes" $spare_flops [expr {100.0 * $spare_area / $core_area}]] reported
 
-# insertion delay of the core clock at the registers, clock gates and tiles left out
+# insertion delay of the core clock at the registers, clock gates, tiles and spare flops left out;
+# a spare flop's clock pin is tied until a change clocks it
 set latencies {}
+set spares_out 0
 foreach pin [all_registers -clock_pins] {
     set cell [$pin instance]
     if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+    if {[string match spare_* [get_full_name $cell]]} {
+        incr spares_out
+        continue
+    }
     with_output_to_variable text {report_arrival -digits 3 $pin}
     if {[regexp {\(core_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
         lappend latencies [expr {($early + $late) / 2}]
@@ -68,7 +85,8 @@ if {![llength $latencies]} {
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set earliest [tcl::mathfunc::min {*}$latencies]
 set latest [tcl::mathfunc::max {*}$latencies]
-figure "insertion delay, SS" [format "%.1f ps" $mean] "none, [llength $latencies] registers" reported
+set spare_note [expr {$spares_out ? ", $spares_out spare flops out" : ""}]
+figure "insertion delay, SS" [format "%.1f ps" $mean] "none, [llength $latencies] registers$spare_note" reported
 figure "clock skew, SS" [format "%.1f ps" [expr {$latest - $earliest}]] "none, from [format %.1f $earliest] to [format %.1f $latest] ps" reported
 
 # the tile's free M6 bands, which no tile wire, via or strap may enter
@@ -155,6 +173,8 @@ if {$level eq "top"} {
 
     # tile power given to the top, against the tile's recorded sign-off figure
     set config [expr {[info exists ::env(TOP_CONFIG)] ? $::env(TOP_CONFIG) : "signoff/mlsd.toml"}]
+    # a spared tile is signed off under a name of its own
+    set tile_name [expr {[info exists ::env(TILE_NAME)] ? $::env(TILE_NAME) : "mlsd_tile"}]
     set record [expr {[info exists ::env(RECORD_FILE)] ? $::env(RECORD_FILE) : "runs/signoff.csv"}]
     set constant ""
     set recorded ""
@@ -168,7 +188,7 @@ if {$level eq "top"} {
     }
     if {[file readable $record]} {
         set handle [open $record]
-        set matches [regexp -all -inline -line {^mlsd_tile,power_mw,([^,\s]+)\s*$} [read $handle]]
+        set matches [regexp -all -inline -line "^$tile_name,power_mw,(\[^,\\s\]+)\\s*\$" [read $handle]]
         close $handle
         if {[llength $matches] == 2 && [string is double -strict [lindex $matches 1]]} {
             set recorded [lindex $matches 1]
@@ -176,7 +196,7 @@ if {$level eq "top"} {
     }
     if {$constant eq "" || $recorded eq ""} {
         figure "tile power in [file tail $config]" [expr {$constant eq "" ? "missing" : "$constant mW"}] \
-            [expr {$recorded eq "" ? "no power_mw of mlsd_tile in [file tail $record]" : "$recorded mW in [file tail $record]"}] fail
+            [expr {$recorded eq "" ? "no power_mw of $tile_name in [file tail $record]" : "$recorded mW in [file tail $record]"}] fail
     } else {
         figure "tile power in [file tail $config]" "$constant mW" "$recorded mW in [file tail $record]" \
             [judge [expr {[format %.4f $constant] eq [format %.4f $recorded]}]]
@@ -188,7 +208,8 @@ if {$level eq "top"} {
     set missing 0
     # a changed top is signed off in a copy of the project, whose run names its DEF by another path
     set top_def_name [expr {[info exists ::env(TOP_DEF_NAME)] ? $::env(TOP_DEF_NAME) : $::env(TOP_DEF)}]
-    foreach {name def key} [list mlsd_tile $::env(TILE_DEF) $::env(TILE_DEF) $top_name $::env(TOP_DEF) $top_def_name] {
+    set tile_def_name [expr {[info exists ::env(TILE_DEF_NAME)] ? $::env(TILE_DEF_NAME) : $::env(TILE_DEF)}]
+    foreach {name def key} [list $tile_name $::env(TILE_DEF) $tile_def_name $top_name $::env(TOP_DEF) $top_def_name] {
         set digest [lindex [exec sha256sum $def] 0]
         set found ""
         foreach report [lsort [glob -nocomplain $::env(SIGNOFF_DIR)/*/report.json]] {

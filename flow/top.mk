@@ -91,8 +91,9 @@ early-top: $(TOP)/place.def views-tile
 
 # floorplan and scan targets at both levels, which both run before the rule fails
 CHECK_PLACED_TOP ?= $(TOP)/place.def
-check-floorplan: $(TILE)/floorplan.def $(TILE)/place.def $(CHECK_PLACED_TOP)
-	LEVEL=tile FLOORPLAN_DEF=$(TILE)/floorplan.def PLACED_DEF=$(TILE)/place.def $(TILE_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
+CHECK_PLACED_TILE ?= $(TILE)/place.def
+check-floorplan: $(TILE)/floorplan.def $(CHECK_PLACED_TILE) $(CHECK_PLACED_TOP)
+	LEVEL=tile FLOORPLAN_DEF=$(TILE)/floorplan.def PLACED_DEF=$(CHECK_PLACED_TILE) $(TILE_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
 	tile=$$?; \
 	LEVEL=top PLACED_DEF=$(CHECK_PLACED_TOP) $(TOP_ENV) openroad -no_init -exit flow/check_floorplan.tcl; \
 	top=$$?; \

@@ -6,11 +6,11 @@ VIEW_CHECK ?= $(BUILD)/viewcheck
 VIEW_CHECKS ?= tile_abstract tile_SS tile_TT tile_FF top_abstract top_SS top_TT top_FF
 
 # the views under test
-VIEW_TILE_LEF ?= $(TILE)/views/mlsd_tile.lef
-VIEW_TILE_LIB_SS ?= $(TILE)/views/mlsd_tile_SS.lib
-VIEW_TILE_LIB_TT ?= $(TILE)/views/mlsd_tile_TT.lib
-VIEW_TILE_LIB_FF ?= $(TILE)/views/mlsd_tile_FF.lib
-VIEW_TILE_DIR ?= $(TILE)
+VIEW_TILE_LEF ?= $(CHECK_TILE)/views/mlsd_tile.lef
+VIEW_TILE_LIB_SS ?= $(CHECK_TILE)/views/mlsd_tile_SS.lib
+VIEW_TILE_LIB_TT ?= $(CHECK_TILE)/views/mlsd_tile_TT.lib
+VIEW_TILE_LIB_FF ?= $(CHECK_TILE)/views/mlsd_tile_FF.lib
+VIEW_TILE_DIR ?= $(CHECK_TILE)
 VIEW_TOP_DIR ?= $(CHECK_TOP)
 VIEW_TOP_LEF ?= $(VIEW_TOP_DIR)/views/mlsd.lef
 VIEW_TOP_LIB_SS ?= $(VIEW_TOP_DIR)/views/mlsd_SS.lib
@@ -18,9 +18,9 @@ VIEW_TOP_LIB_TT ?= $(VIEW_TOP_DIR)/views/mlsd_TT.lib
 VIEW_TOP_LIB_FF ?= $(VIEW_TOP_DIR)/views/mlsd_FF.lib
 
 # constraints the timing views were written from, and the tile views the top's were written with
-VIEW_TILE_SDC ?= $(TILE)/views/views.sdc
+VIEW_TILE_SDC ?= $(CHECK_TILE)/views/views.sdc
 VIEW_TOP_SDC ?= $(VIEW_TOP_DIR)/views/mlsd.func.sdc
-VIEW_TOP_MACROS = $(TILE)/views/mlsd_tile_$(1).lib
+VIEW_TOP_MACROS = $(CHECK_TILE)/views/mlsd_tile_$(1).lib
 
 # setup and hold arcs come back within 0.01 ps of the routed level (0.8 ps at worst), and clock to
 # output arcs within 0.9 ps, once the output's own pin capacitance is counted into the load as the
@@ -87,8 +87,8 @@ $(VIEW_FAULT)/mlsd_tile.lef: FORCE
 	@awk -v pin='$(VIEW_FAULT_PIN)' -v shift=$(VIEW_FAULT_SHIFT) \
 	  '$$1 == "PIN" { inside = ($$2 == pin) } \
 	   inside && $$1 == "RECT" && !moved { $$2 = sprintf("%.3f", $$2 + shift); $$4 = sprintf("%.3f", $$4 + shift); moved = 1 } \
-	   { print }' $(TILE)/views/mlsd_tile.lef > $@
-	@if cmp -s $(TILE)/views/mlsd_tile.lef $@; then echo "FAIL  no pin $(VIEW_FAULT_PIN) to move"; exit 1; fi
+	   { print }' $(CHECK_TILE)/views/mlsd_tile.lef > $@
+	@if cmp -s $(CHECK_TILE)/views/mlsd_tile.lef $@; then echo "FAIL  no pin $(VIEW_FAULT_PIN) to move"; exit 1; fi
 
 $(VIEW_FAULT)/mlsd_tile_SS.lib: FORCE
 	@mkdir -p $(@D)
@@ -100,8 +100,8 @@ $(VIEW_FAULT)/mlsd_tile_SS.lib: FORCE
 	     for (i = 1; i <= size; i++) row = row (i > 1 ? "," : "") (values[i] + delay); \
 	     line = parts[1]; parts[2] = row; for (i = 2; i <= count; i++) line = line "\"" parts[i]; $$0 = line; \
 	     if (/\);/) { table = 0; setup = 0 } } \
-	   { print }' $(TILE)/views/mlsd_tile_SS.lib > $@
-	@if cmp -s $(TILE)/views/mlsd_tile_SS.lib $@; then echo "FAIL  no setup arc of $(VIEW_FAULT_ARC) to change"; exit 1; fi
+	   { print }' $(CHECK_TILE)/views/mlsd_tile_SS.lib > $@
+	@if cmp -s $(CHECK_TILE)/views/mlsd_tile_SS.lib $@; then echo "FAIL  no setup arc of $(VIEW_FAULT_ARC) to change"; exit 1; fi
 
 $(VIEW_FAULT)/lef/tile_abstract.log: $(VIEW_FAULT)/mlsd_tile.lef
 $(VIEW_FAULT)/lef/tile_abstract.log: VIEW_TILE_LEF = $(VIEW_FAULT)/mlsd_tile.lef
