@@ -301,10 +301,10 @@ level-figures: $(call TILE_CORNER_LIBS,SS)
 
 # layout pictures kept in the documents, copied from the build
 .PHONY: pictures
-pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(ECO_TOP)/final.png
+pictures: $(TILE)/place.png $(ECO_TILE)/final.png $(TOP)/place.png $(ECO_TOP)/final.png
 	@mkdir -p doc/images
 	cp $(TILE)/place.png doc/images/mlsd_tile_place.png
-	cp $(TILE)/final.png doc/images/mlsd_tile_final.png
+	cp $(ECO_TILE)/final.png doc/images/mlsd_tile_final.png
 	cp $(TOP)/place.png doc/images/mlsd_place.png
 	cp $(ECO_TOP)/final.png doc/images/mlsd_final.png
 
@@ -433,6 +433,9 @@ spare-abstract-check:
 $(SPARE_TILE_VIEWS)/mlsd_tile_%.lib: $(SPARE_TILE_VIEWS)/views.sum $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
 	$(TILE_ENV) RESULTS=$(SPARE_TILE) VIEW=timing CORNER=$* VIEW_DIR=$(SPARE_TILE_VIEWS) VIEW_SDC=$(SPARE_TILE_VIEWS)/views.sdc \
 	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*)" $(PNR_RUN) flow/tile/views.tcl > $(SPARE_TILE_VIEWS)/timing_$*.log 2>&1 || (tail -20 $(SPARE_TILE_VIEWS)/timing_$*.log; exit 1)
+
+# the hand-off is the top as changed by the latest ECO, with the tile it was changed on
+views: $(if $(filter $(TILE),$(ECO_TILE)),views-tile,spare-tile-views) eco-views
 
 # the tile that a change is built on, and its views
 .PHONY: eco-tile-all

@@ -1,8 +1,8 @@
 Changes after the release
 =========================
 
-A functional change after a release is made as an ECO on the release's routed
-top. The release's RTL, constraints, flow scripts and configurations stay as
+A functional change after a release is made as an ECO on the routed top of
+the release before it. The release's RTL, constraints, flow scripts and configurations stay as
 they are, so that ``make`` still rebuilds the release's routed top unchanged.
 Each change NAME has two files here:
 
@@ -11,11 +11,12 @@ file                content
 ==================  ==========================================================
 NAME.patch          RTL, specification, interface, model, testbench and the
                     change's sign-off configurations, made with ``git diff``
-                    from the release commit
+                    from the patched copy of the change before
 NAME.tcl            the gate-level change on the release's routed top
 ==================  ==========================================================
 
-``make eco-copy ECO=NAME`` applies the patch to a copy of the committed files
+``make eco-copy ECO=NAME`` applies the patches of every change up to NAME, in
+turn, to a copy of the committed files
 beside the checkout (its folder is the checkout's name followed by ``-NAME``),
 so that the sign-off command's lock check finds the same locked limits there
 as in the checkout. The copy's build folder lies in this build, under
@@ -90,3 +91,34 @@ clear nets                    four repeaters on each clear over its 265 um
 
 It adds 85 cells and 2 flops, which join the chains of scan_out[34] and
 scan_out[33]. APPLIED moves on a clear, since the clear is applied as a write.
+
+reset_hold
+----------
+
+A core-register write that is in the handshake when a core reset begins is
+never applied after the reset, for a reset of any length (the interface
+description, Access timing around resets). It starts from counter_clear's
+changed top, and it is an all-layer ECO, since neither level had spare cells.
+The gate-level change is:
+
+============================  ===================================================
+block                         change
+============================  ===================================================
+core registers, core up       up_delay grows from 3 to 12 bits: 9 clones of
+                              up_delay[2], each with a NOR2 of the reset and the
+                              bit below at its D pin
+AHB slave, core-up flag       the synchronizer's input moves from up_delay[2] to
+                              up_delay[11]
+core registers, write hold    an OR2 at the D pin of blocked sets it while
+                              up_delay[10] is low
+============================  ===================================================
+
+It adds 19 cells and 9 flops, which join the chain of scan_out[33] after
+up_delay[2], in bit order. The same stage puts 68 spare groups into the top
+(the specification, Spare cells), and ``spare-tile`` puts 12 into release
+1.0's routed tile (``eco/tile_spares.tcl``). The tile's pins, abstract and
+function stay as they were; the check of its abstract compares pins and the
+obstructions of every routing layer with the release's, since only the
+threshold implant layers' obstructions follow the new cells. The top is
+changed on the spared tile's views, whose power enters its configuration.
+``make signoff ECO=counter_clear`` still builds and signs off release 1.2.

@@ -146,8 +146,6 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW
 TOP_VIEW_DIR = $(TOP)/views
 views-top: $(TOP_VIEW_DIR)/mlsd.lef $(TOP_VIEW_DIR)/mlsd.v $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/mlsd_$(corner).lib) \
            $(foreach mode,func shift,$(TOP_VIEW_DIR)/mlsd.$(mode).sdc)
-# the hand-off is the top as changed by the latest ECO
-views: views-tile eco-views
 
 $(TOP_VIEW_DIR)/mlsd.%.sdc: sdc/mlsd.%.sdc
 	@mkdir -p $(@D)
