@@ -377,7 +377,7 @@ eco-copy:
 	git archive HEAD | tar -x -C $(ECO_COPY)
 	for name in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 < eco/$$name.patch || exit 1; done
 	ln -sfn $(abspath $(ECO_BUILD)) $(ECO_COPY)/build
-	$(if $(filter $(TILE),$(ECO_TILE)),ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile,test -d $(ECO_TILE))
+	$(if $(filter $(TILE),$(ECO_TILE)),ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile,mkdir -p $(ECO_TILE))
 	ln -sfn ../../mlsd_tile $(ECO_BUILD)/tile_release
 	ln -sfn ../../lib $(ECO_BUILD)/lib
 	ln -sfn $(shell realpath -m --relative-to=$(ECO_BUILD) $(ECO_START)) $(ECO_BUILD)/release
