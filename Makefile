@@ -301,7 +301,8 @@ level-figures: $(call TILE_CORNER_LIBS,SS)
 
 # layout pictures kept in the documents, copied from the build
 .PHONY: pictures
-pictures: $(TILE)/place.png $(ECO_TILE)/final.png $(TOP)/place.png $(ECO_TOP)/final.png
+pictures: $(TILE)/place.png $(TOP)/place.png $(ECO_TOP)/final.png
+	$(MAKE) --no-print-directory $(ECO_TILE)/final.png
 	@mkdir -p doc/images
 	cp $(TILE)/place.png doc/images/mlsd_tile_place.png
 	cp $(ECO_TILE)/final.png doc/images/mlsd_tile_final.png

@@ -205,3 +205,52 @@ What failed on the way: the first spared tile named its tie nets as its tie
 cells, which the sign-off command's netlist reader refuses, so the nets are
 spare_gNN_low. The first group had no NOR2, which the fix itself needed, so
 both levels were spared again with two NOR2 cells a group.
+
+Record (run S6)
+---------------
+
+S6 ran ``make signoff SIGNOFF_OPTIONS=--record`` in the working build, the
+change's copy made from commit d369258 (commit 67b8616 changes only how a
+copy makes its tile folder). Every part ran and make ended with exit 0::
+
+    SIGNOFF PASS mlsd_tile_spares: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlsd_reset_hold: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PARTIAL mlsd_reset_hold_bumps124 (not signed off): 1 passed; open: ir
+        fail drop/VSS: 2.3557 % (at most 2), 16.5 mV at u_tile_8 (41.472, 63.912)
+
+The bump step's miss is release 1.1's, as listed in signoff/pending. The
+frozen checks and goals passed at both levels: the tile added 192 cells,
+removed and moved none and rerouted 46 nets (bounds 192, 0, 0, 60); the top
+added 1,107, removed and moved none and rerouted 975 (bounds 1,107, 0, 0,
+1,000). The faults check planted the counter clear's decode fault (the bench
+failed) and the old hold length (``make bench-resets`` printed ``FAIL
+reset_pulses write CTRL``).
+
+=============================  ===================  ===================
+figure                         tile S3 / top R3b    tile / top S6
+=============================  ===================  ===================
+setup slack, SS                +62.5 / +169.6 ps    +62.5 / +169.6 ps
+hold slack, FF                 +9.1 / +10.2 ps      +9.1 / +10.2 ps
+power, TT                      13.6992 / 240.0 mW   13.6997 / 240.05 mW
+cell area                      5,170.3 / 2,800.1    5,191.8 / 2,925.9 um2
+static drop                    0.71% / 0.86%        0.71% / 0.86%
+synthesized cells, top         8,934                8,937
+=============================  ===================  ===================
+
+The own checks ran on the changed top and the spared tile: floorplan 11 and
+26 passed, with 24 and 136 unused spare flops left out of the scan coverage
+and 192 and 1,088 spare cells apart from the SLVT share; routed top 3; views
+289, and the view check's two planted faults refused; scan shift 37 chains,
+9 more flops on scan_out[33] (1,620); four-state 14; flat timing 4 sessions;
+level figures 7, the tile's power in the top's configuration equal to its
+record (13.6997 mW) and 1.57% of drop over both levels; the equivalence
+proofs of the changed top and of the spared tile; the saturated-counter run
+and the reset-pulse run in the copy.
+
+The copy's runs/signoff.csv was emptied when the own checks made the copy
+again, after the tile's rows had been taken from it. The top's rows in
+runs/signoff.csv were therefore written from S6's report.json of the top, with
+the record's format of six significant digits; the tile's rows, taken from
+the record itself, agree with its report.json in that format. The release run
+from a clean clone (``make release``) was not run at this commit, since the
+whole sign-off takes about three hours on this machine.

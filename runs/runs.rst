@@ -262,3 +262,51 @@ and fill.
      - as S5
      - as S5
      - ``eco_counter_clear.rst``
+   * - B2
+     - mlsd
+     - bfbc421
+     - reset_pulses run of the bench: fails 16 cases on release 1.2's RTL, passes 752 of 752 on the fix, fails 6 with the old hold length
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - ``eco_reset_hold.rst``
+   * - E2
+     - mlsd_tile
+     - bfbc421
+     - spare cells in release 1.0's routed tile: 12 groups, 192 cells in fill, no start cell moved, 12 tie nets routed, 23 neighbours rewired
+     - +50.2 (the stage's own timing, as at its start)
+     - 0
+     - +10.0 (FF)
+     - incremental global route of the tie nets
+     - 0 router violations
+     - 37,919 and 192 spare
+     - 5,170.3 and 21.5 spare
+     - ``eco_reset_hold.rst``
+   * - E3
+     - mlsd
+     - bfbc421
+     - write hold on release 1.2's changed routed top, on the spared tile: 19 cells and 68 spare groups of 16 in fill, 9 flops on the chains, no start cell moved, 92 nets routed again
+     - +156.6 (the stage's own timing)
+     - 0
+     - +10.5 (FF)
+     - incremental global route of the touched nets
+     - 830 router violations after the first pass, 0 after 40; 975 nets rerouted
+     - 20,088 and 1,088 spare
+     - 2,804.0 and 121.9 spare
+     - ``eco_reset_hold.rst``
+   * - S6
+     - both
+     - d369258
+     - whole sign-off of the spared tile and the changed top in the change's copy, recorded: SIGNOFF PASS at both levels; bump step open on VSS as listed; every own check passing
+     - tile +62.5, top +169.6, flat passed
+     - 0
+     - tile +9.1, top +10.2 (FF)
+     - as E2 and E3
+     - 0 router violations; drc passed at both levels; 46 and 975 nets rerouted, 0 cells moved
+     - tile 32,863 synthesized; top 8,937 synthesized, 20,088 and 1,088 spare placed
+     - tile 5,191.8; top 2,925.9 with the spares
+     - ``eco_reset_hold.rst``

@@ -54,3 +54,39 @@ mlsd_tile,setup_slack_ns,0.062456
 mlsd_tile,synth_cells,32863
 mlsd_tile,timed_endpoints,26398
 mlsd_tile,wire_length_um,184796
+mlsd_tile_spares,bench_dropped_windows,0
+mlsd_tile_spares,bench_latency_cycles,75
+mlsd_tile_spares,bench_latency_spread_cycles,0
+mlsd_tile_spares,bench_symbols_per_cycle,39.3846
+mlsd_tile_spares,bench_window_symbols,40
+mlsd_tile_spares,cell_area_um2,5191.81
+mlsd_tile_spares,core_area_um2,8207.78
+mlsd_tile_spares,die_area_um2,8308.5
+mlsd_tile_spares,excepted_endpoints,0
+mlsd_tile_spares,exceptions,2
+mlsd_tile_spares,hold_slack_ns,0.009107
+mlsd_tile_spares,period_ns,1.25
+mlsd_tile_spares,power_mw,13.6997
+mlsd_tile_spares,setup_slack_ns,0.062452
+mlsd_tile_spares,synth_cells,32863
+mlsd_tile_spares,timed_endpoints,26398
+mlsd_tile_spares,wire_length_um,184916
+mlsd_reset_hold,bench_dropped_windows,0
+mlsd_reset_hold,bench_latency_cycles,75
+mlsd_reset_hold,bench_latency_spread_cycles,0
+mlsd_reset_hold,bench_symbols_per_cycle,39.3846
+mlsd_reset_hold,bench_window_symbols,40
+mlsd_reset_hold,cell_area_um2,2925.9
+mlsd_reset_hold,core_area_um2,134825
+mlsd_reset_hold,die_area_um2,216962
+mlsd_reset_hold,excepted_endpoints,788
+mlsd_reset_hold,exceptions,14
+mlsd_reset_hold,hold_slack_ns,0.010234
+mlsd_reset_hold,latency_beyond_window,35
+mlsd_reset_hold,max_delays_ns,1.25
+mlsd_reset_hold,period_ns,1.25
+mlsd_reset_hold,power_mw,240.046
+mlsd_reset_hold,setup_slack_ns,0.169643
+mlsd_reset_hold,synth_cells,8937
+mlsd_reset_hold,timed_endpoints,24137
+mlsd_reset_hold,wire_length_um,1.15778e+06

@@ -12,51 +12,74 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.2 is commit 40c637b. A write to DROPS or LATE now clears that
-counter while the lane runs (doc/interface.rst, Registers). The change is an
-ECO on the routed top of release 1.1 (commit 8606222): the RTL, document,
-model, testbench and configuration changes are the patch
-eco/counter_clear.patch, and eco/counter_clear.tcl makes the gate-level
-change on the release's routed database, 85 new cells in fill and 2 new
-scan flops, with no start cell moved (eco/README.rst). The tile is that of
-release 1.0, and the release's top still builds and signs off unchanged.
-The release run from a clean checkout of that commit (run R3) gave SIGNOFF
-PASS for the tile with the release bars, and its fault check and bump step
-crashed when the machine's disk filled. In the same clone the changed top's
-whole sign-off with the release bars was run again alone (run R3b): SIGNOFF
-PASS, 32 checks, record included, and the bump step and every check of the
-project's own on the changed top pass. The top misses
-its 2% share of static drop on VSS with bumps at 124.416 um (2.36%), which
-stands in signoff/pending. The figures below come from runs R3 and R3b, whose
-records are in runs/.
+Release 1.3 is being made at this commit and is not yet released. A core-register write that is in the
+handshake when a core reset begins is never applied after that reset, for a
+reset of any length: the core takes no write for eleven core cycles after
+its internal reset is released, and then none until the fabric's request has
+fallen, and the ERROR window after a core reset now ends at most 18 core_clk
+plus 3 fab_clk cycles after core_rst_n rises (doc/interface.rst, Access
+timing around resets). This closes C1 of the design review. The fix is an
+all-layer ECO on release 1.2's changed routed top (commit 17dadc8): the RTL,
+document, testbench and configuration changes are eco/reset_hold.patch,
+applied after eco/counter_clear.patch, and eco/reset_hold.tcl makes the
+gate-level change on the routed database, 19 new cells in fill and 9 new
+scan flops, with no start cell moved (eco/README.rst). The same respin puts
+spare cells into both levels, so that the next fix can be made in metal
+alone: 12 groups of 16 cells in the tile, by a stage of its own on release
+1.0's routed tile, and 68 in the top, 4,160 cells in all, 0.55% of the
+chip's cell area (doc/plan.rst, Spare cells). The tile keeps its pins,
+abstract and function. `make signoff ECO=counter_clear` still builds and
+signs off release 1.2. The whole sign-off of the spared tile and the changed
+top in the working build (run S6, recorded) gave SIGNOFF PASS at both levels,
+and every check of the project's own passes; the bump step stays open on VSS
+as listed in signoff/pending. The release run from a clean clone has not yet
+been made. The figures below come from run S6, whose record is in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | R3 |
-| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R3 |
-| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass, worst setup +50.2 ps, worst hold +10.0 ps | R3b |
-| tile size, synthesized | about 33,000 cells | 32,863 | R3 |
-| top size, own logic, synthesized | about 9,000 cells | 8,934 (the patched RTL) | R3 |
-| total size, placed, taps and fill left out | about 628,000 cells | 626,773 (16 tiles of 37,919 and 20,069 in the top) | R3 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R3 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R3 |
-| tile utilization at the floorplan | 58% | 57.9% | R3b |
-| channels between tiles | at most 12 um | 10.368 um | R3b |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | S6 |
+| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | S6 |
+| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass | S6 |
+| tile size, synthesized | about 33,000 cells | 32,863 | S6 |
+| top size, own logic, synthesized | about 9,000 cells | 8,937 (the patched RTL) | S6 |
+| total size, placed, taps and fill left out | about 628,000 cells | 626,792 (16 tiles of 37,919 and 20,088 in the top), and 4,160 spare cells | S6 |
+| spare cells | none specified | tile 192 (0.42% of its cell area), top 1,088 (4.35%), within 30 and 80 um of every cell | E2, E3 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | S6 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | S6 |
+| tile utilization at the floorplan | 58% | 57.9% | S6 |
+| channels between tiles | at most 12 um | 10.368 um | S6 |
 | free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | R3b |
-| SLVT share | at most 25% a level | 0% at both levels | R3b |
-| static IR drop, tile | 1% | 0.71% | R3 |
-| static IR drop, top, every M9 strap fed | 2% | VDD 0.43%, VSS 0.86% | R3 |
-| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.54%, VSS 2.36%, missed, listed in signoff/pending | R3b |
-| static IR drop, both levels | 3% | 1.57% | R3b |
-| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R3 |
-| dropped windows in the sustained run | 0 | 0 | R3 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R3 |
-| change, cells added, removed and moved, nets rerouted | the change's goals: 85, 0, 0 and 332 at most | 85, 0, 0 and 224 | R3 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3), changed top SIGNOFF PASS (R3b), release bars | R3, R3b |
+| SLVT share | at most 25% a level | 0% at both levels | S6 |
+| static IR drop, tile | 1% | 0.71% | S6 |
+| static IR drop, top, every M9 strap fed | 2% | VSS 0.86% | S6 |
+| static IR drop, top, bumps at 124.416 um | 2% | VSS 2.36%, missed, listed in signoff/pending | S6 |
+| static IR drop, both levels | 3% | 1.57% | S6 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.38 | S6 |
+| dropped windows in the sustained run | 0 | 0 | S6 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | S6 |
+| change, cells added, removed and moved, nets rerouted | the goals: tile 192, 0, 0, 60; top 1,107, 0, 0, 1,000 at most | tile 192, 0, 0, 46; top 1,107, 0, 0, 975 | S6 |
+| sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS, recorded; the release run with the release bars not yet made | S6 |
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- A write in the handshake at a core reset of any length, from a pulse
+  shorter than a core cycle, is never applied after the reset (design
+  review, C1). A fresh review of the fix found no fault in the RTL and four
+  in the documents, each fixed there: the end bound of the ERROR window had
+  no margin for the path delays that the constraints allow, and is now 18
+  core_clk plus 3 fab_clk cycles (R6); a waiting write can end OKAY (R3);
+  the row of accesses after a short pulse (R5); and fab_clk must run through
+  a core reset (R12) (design review, Review of the write hold). The
+  reset_pulses run sweeps the access over every fab_clk edge around pulses
+  of 0.4 ns to 40 cycles and fails on release 1.2's RTL (run B2), and the
+  old hold length is planted by the change's sign-off and caught by it.
+- Spare cells in both levels, tied, outside the scan chains, within 30 um of
+  every tile cell and 80 um of every top cell (runs E2 and E3). The own
+  checks count them apart.
 
 Closed in release 1.2:
 
@@ -101,11 +124,17 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- A write that starts just after a core reset pulse of about five core
-  cycles or less, while the slave still sees the core up, can end with ERROR
-  and yet be applied after the reset (design review, C1). It is a fault of
-  the write handshake of release 1.1, which the change inherits. No bench run
-  makes that access.
+- Release 1.3's release run, `make release` from a clean clone beside the
+  locked limits, has not been made; run S6 is the recorded whole sign-off.
+- The end bound of the ERROR window is derived from the constraints' bounds
+  on the core_rst_n path and the core-up crossing; no run simulates those
+  delays (design review, R6). The reset_pulses run uses one seed, one clock
+  ratio and two phases of the fall, sweeps no COEF write or counter clear,
+  and reports its two pulses in test mode without judging them.
+- The changed top's ECO rerouted 975 nets, most of them neighbours that the
+  router moved while it cleared the violations of the 68 tie nets in the
+  spine (run E3). The spare groups of the top take 4.35% of the top's own
+  cell area, since every grid cell that holds top cells gets a group.
 - The bench does not see a clear lost to a fabric reset, or one acknowledged
   before a core reset's ERROR window opens, with its clocks (testbench
   notes, Known misses).
@@ -164,12 +193,13 @@ files into build/.
 | `make gds-tile gds-top` | both levels of the release routed, repaired by the ECO stage and streamed |
 | `make eco-change eco-gds` | the release's routed top changed by the latest ECO (eco/README.rst) and streamed |
 | `make views` | the hand-off views of the tile and of the changed top (the integration notes) |
-| `make signoff` | the whole sign-off of the tile and of the changed top in the change's copy, the changed top's drop with bumps at 124.416 um, then the project's own checks on the changed top: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proof and the saturated-counter run |
+| `make signoff` | the whole sign-off of the spared tile and of the changed top in the change's copy, the changed top's drop with bumps at 124.416 um, then the project's own checks on the changed top and the spared tile: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs, the saturated-counter run and the reset-pulse run |
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to the copy's runs/signoff.csv, whose rows are then committed here |
 | `make release` | the same with the release bars, against that record |
 | `signoff run signoff/mlsd.toml` | the release's top signed off by itself |
 | `make pictures` | the layout pictures in doc/images, the top as changed |
-| `make eco-copy ECO=NAME` | a change's patch applied to a copy beside the checkout (eco/) |
+| `make eco-copy ECO=NAME` | the patches up to a change applied to a copy beside the checkout (eco/) |
+| `make signoff ECO=counter_clear` | release 1.2's sign-off, the changed top on release 1.0's tile |
 
 ## Test
 
@@ -180,6 +210,7 @@ The test command, which CI runs on a clean clone:
 It runs the sign-off checks lock, design, bench, coverage and mutants at both
 levels, the tile's flow through placement with its gates, the equivalence
 proof of the placed tile netlist, the early sign-off of both levels, and the
-floorplan check. It also applies the change's patch to a copy beside the
-checkout and runs its lock, design and bench checks and the saturated-counter
-run there, and closes with a count of passed and failed steps.
+floorplan check. It also applies the changes' patches to a copy beside the
+checkout and runs its lock, design and bench checks, the saturated-counter
+run and the reset-pulse run there, and closes with a count of passed and
+failed steps.
