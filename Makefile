@@ -358,6 +358,8 @@ ECO_PATCHES = $(ECO_PATCHES_$(ECO))
 ECO_START_counter_clear = mlsd
 ECO_START_reset_hold = eco/counter_clear/mlsd
 ECO_START = $(BUILD)/$(ECO_START_$(ECO))
+ECO_BEFORE_reset_hold = counter_clear
+ECO_BEFORE = $(ECO_BEFORE_$(ECO))
 SPARE_TILE ?= $(BUILD)/eco/reset_hold/mlsd_tile
 ECO_TILE_counter_clear = $(TILE)
 ECO_TILE_reset_hold = $(SPARE_TILE)
@@ -457,6 +459,13 @@ $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
 
 # the gate-level change on the routed top it starts from, with the new flops in its scan chains
 eco-change: $(ECO_TOP)/final.odb
+
+# a change that starts from the routed top of an earlier change has that top made first, by a make
+# of the earlier change, whose stages are redone only where their inputs' content changed
+ifneq ($(ECO_BEFORE),)
+$(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/scan_chains.txt &: FORCE
+	$(MAKE) --no-print-directory ECO=$(ECO_BEFORE) eco-change
+endif
 
 ECO_INPUTS_reset_hold = flow/spares.tcl $(foreach view,mlsd_tile.lef mlsd_tile_SS.lib mlsd_tile_FF.lib,$(SPARE_TILE_VIEWS)/$(view))
 $(ECO_TOP)/eco.sum: $(ECO_START)/final.odb $(ECO_START)/scan_chains.txt eco/$(ECO).tcl flow/eco.tcl flow/top/bands.tcl \
