@@ -1,5 +1,5 @@
-Write hold and spare cells (runs B2, E2, E3)
-=============================================
+Write hold and spare cells (runs B2, E2, E3, S6, R4)
+====================================================
 
 Release 1.3 fixes C1 of the design review: after a core reset of about five
 core cycles or less, a write that the slave raised while it still saw the
@@ -254,3 +254,72 @@ the record's format of six significant digits; the tile's rows, taken from
 the record itself, agree with its report.json in that format. The release run
 from a clean clone (``make release``) was not run at this commit, since the
 whole sign-off takes about three hours on this machine.
+
+Release run (run R4)
+--------------------
+
+The first attempt at commit 985615a, ``make release SIGNOFF_CORES=14`` in a
+fresh clone beside the locked limits with build/ linked to an empty folder,
+stopped a few minutes in, once both levels and the spared tile were built::
+
+    make[1]: *** No rule to make target 'build/eco/counter_clear/mlsd/final.odb',
+    needed by 'build/eco/reset_hold/mlsd/eco.sum'.  Stop.
+
+The write hold starts from release 1.2's changed top, and the makefile held
+the rules of one change at a time, so only a build that had made release
+1.2's top before could build it; S6 ran in such a build. Commit d1f238f gives
+a change that starts from an earlier change's top a rule that makes that top
+first, by a make of the earlier change. In the attempt's clone, the layouts,
+the changes and the views then built in 7 minutes, and every own check of the
+project passed on them, before the release run began.
+
+R4 ran ``make release SIGNOFF_CORES=14`` at commit d1f238f in a fresh clone
+beside the locked limits, build/ linked to an empty folder, as one
+uninterrupted run. It took 118 minutes (build of both levels and both changes
+8, tile sign-off 14, top sign-off 65, bump step 23, own checks 9) and ended
+with exit 0; the build folder held 21 GB at its end, on a disk with 119 GB
+free at its start. Its verdicts::
+
+    SIGNOFF PASS mlsd_tile_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlsd_reset_hold: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PARTIAL mlsd_reset_hold_bumps124 (not signed off): 1 passed; open: ir
+        fail drop/VSS: 2.3557 % (at most 2), 16.5 mV at u_tile_8 (41.472, 63.912)
+
+Both levels passed with the release bars, and the record check found each
+figure as recorded (19 of 19 for the tile, 21 of 21 for the top). The bump
+step's miss is the one listed in signoff/pending; VDD passed. Excerpts of the
+checks that judge the change::
+
+    tile  goals   die_area_um2 8308.5 (at most 8309); cells_added 192 (at most 192);
+                  cells_removed 0 (at most 0); cells_moved 0 (at most 0);
+                  nets_rerouted 46 (at most 60)
+    tile  frozen  ports, pins, pin_order, outline, placement: 0 changes each
+    top   goals   cells_added 1107 (at most 1107); cells_removed 0 (at most 0);
+                  cells_moved 0 (at most 0); nets_rerouted 975 (at most 1000)
+    top   frozen  ports, pins, pin_order, outline, placement: 0 changes each
+    top   faults  reset_hold: the command exited with 2 and printed 'FAIL reset_pulses write CTRL'
+                  clear_decode: caught by bench:run/test=ahb: BENCH FAIL DROPS after a clear
+                  in mid-traffic: read 0x018 gave 00000003 resp 0, expected 00000005 OKAY
+    top   levels  mlsd_tile: build/signoff/mlsd_tile_spares/report.json says PASS
+
+=============================  ===================  ===================
+figure                         tile / top S6        tile / top R4
+=============================  ===================  ===================
+setup slack, SS                +62.5 / +169.6 ps    +62.5 / +169.6 ps
+hold slack, FF                 +9.1 / +10.2 ps      +9.1 / +10.2 ps
+power, TT                      13.6997 / 240.05 mW  13.6997 / 240.05 mW
+cell area                      5,191.8 / 2,925.9    5,191.8 / 2,925.9 um2
+synthesized cells              32,863 / 8,937       32,863 / 8,937
+static drop                    0.71% / 0.86%        0.71% / 0.86%
+=============================  ===================  ===================
+
+The own checks ran after the sign-off in the same run, on the changed top and
+the spared tile, and all passed: floorplan 11 and 26; routed top 3; views 289,
+with the view check's two planted faults (a moved pin, a setup arc 20 ps
+later) refused; scan shift 37 chains; four-state 14; flat timing 4 sessions;
+level figures 7 (tile power 13.6997 mW in the top's configuration as in the
+record, static drop 0.71% + 0.86% = 1.57%); the equivalence tool's proofs of
+the changed top against the patched RTL and of the spared tile against the
+tile's RTL, both EQUIVALENT; the saturated-counter run; the reset-pulse run,
+752 of 752 cases. The layout pictures that the run made are byte for byte
+those in doc/images.

@@ -310,3 +310,15 @@ and fill.
      - tile 32,863 synthesized; top 8,937 synthesized, 20,088 and 1,088 spare placed
      - tile 5,191.8; top 2,925.9 with the spares
      - ``eco_reset_hold.rst``
+   * - R4
+     - both
+     - d1f238f
+     - release run, make release from a clean clone beside the locked limits, one uninterrupted run of 118 minutes: spared tile and changed top SIGNOFF PASS with the release bars; bump step open on VSS as listed; every own check passing. A first attempt at 985615a stopped on a missing rule for release 1.2's top
+     - tile +62.5, top +169.6, flat passed
+     - 0
+     - tile +9.1, top +10.2 (FF)
+     - as E2 and E3
+     - 0 router violations; drc passed at both levels; 46 and 975 nets rerouted, 0 cells moved
+     - as S6
+     - as S6
+     - ``eco_reset_hold.rst``

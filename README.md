@@ -12,7 +12,7 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.3 is being made at this commit and is not yet released. A core-register write that is in the
+Release 1.3 is commit d1f238f. A core-register write that is in the
 handshake when a core reset begins is never applied after that reset, for a
 reset of any length: the core takes no write for eleven core cycles after
 its internal reset is released, and then none until the fabric's request has
@@ -29,38 +29,39 @@ alone: 12 groups of 16 cells in the tile, by a stage of its own on release
 1.0's routed tile, and 68 in the top, 4,160 cells in all, 0.55% of the
 chip's cell area (doc/plan.rst, Spare cells). The tile keeps its pins,
 abstract and function. `make signoff ECO=counter_clear` still builds and
-signs off release 1.2. The whole sign-off of the spared tile and the changed
-top in the working build (run S6, recorded) gave SIGNOFF PASS at both levels,
-and every check of the project's own passes; the bump step stays open on VSS
-as listed in signoff/pending. The release run from a clean clone has not yet
-been made. The figures below come from run S6, whose record is in runs/.
+signs off release 1.2. The release run, `make release` from a clean clone of
+d1f238f as one uninterrupted run of 118 minutes (run R4), gave SIGNOFF PASS
+with the release bars for the spared tile and for the changed top, and every
+check of the project's own passed; the bump step stays open on VSS as listed
+in signoff/pending. The figures below come from run R4, which matched the
+record of run S6; both are in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | S6 |
-| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | S6 |
-| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass | S6 |
-| tile size, synthesized | about 33,000 cells | 32,863 | S6 |
-| top size, own logic, synthesized | about 9,000 cells | 8,937 (the patched RTL) | S6 |
-| total size, placed, taps and fill left out | about 628,000 cells | 626,792 (16 tiles of 37,919 and 20,088 in the top), and 4,160 spare cells | S6 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | R4 |
+| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R4 |
+| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass | R4 |
+| tile size, synthesized | about 33,000 cells | 32,863 | R4 |
+| top size, own logic, synthesized | about 9,000 cells | 8,937 (the patched RTL) | R4 |
+| total size, placed, taps and fill left out | about 628,000 cells | 626,792 (16 tiles of 37,919 and 20,088 in the top), and 4,160 spare cells | R4 |
 | spare cells | none specified | tile 192 (0.42% of its cell area), top 1,088 (4.35%), within 30 and 80 um of every cell | E2, E3 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | S6 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | S6 |
-| tile utilization at the floorplan | 58% | 57.9% | S6 |
-| channels between tiles | at most 12 um | 10.368 um | S6 |
-| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | R3b |
-| SLVT share | at most 25% a level | 0% at both levels | S6 |
-| static IR drop, tile | 1% | 0.71% | S6 |
-| static IR drop, top, every M9 strap fed | 2% | VSS 0.86% | S6 |
-| static IR drop, top, bumps at 124.416 um | 2% | VSS 2.36%, missed, listed in signoff/pending | S6 |
-| static IR drop, both levels | 3% | 1.57% | S6 |
-| sustained throughput | at least 33.21 symbols a cycle | 39.38 | S6 |
-| dropped windows in the sustained run | 0 | 0 | S6 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | S6 |
-| change, cells added, removed and moved, nets rerouted | the goals: tile 192, 0, 0, 60; top 1,107, 0, 0, 1,000 at most | tile 192, 0, 0, 46; top 1,107, 0, 0, 975 | S6 |
-| sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS, recorded; the release run with the release bars not yet made | S6 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R4 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R4 |
+| tile utilization at the floorplan | 58% | 57.9% | R4 |
+| channels between tiles | at most 12 um | 10.368 um | R4 |
+| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | R4 |
+| SLVT share | at most 25% a level | 0% at both levels | R4 |
+| static IR drop, tile | 1% | 0.71% | R4 |
+| static IR drop, top, every M9 strap fed | 2% | VSS 0.86% | R4 |
+| static IR drop, top, bumps at 124.416 um | 2% | VSS 2.36%, missed, listed in signoff/pending | R4 |
+| static IR drop, both levels | 3% | 1.57% | R4 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R4 |
+| dropped windows in the sustained run | 0 | 0 | R4 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R4 |
+| change, cells added, removed and moved, nets rerouted | the goals: tile 192, 0, 0, 60; top 1,107, 0, 0, 1,000 at most | tile 192, 0, 0, 46; top 1,107, 0, 0, 975 | R4 |
+| sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS with the release bars | R4 |
 
 ## Closed and open
 
@@ -124,8 +125,10 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- Release 1.3's release run, `make release` from a clean clone beside the
-  locked limits, has not been made; run S6 is the recorded whole sign-off.
+- The own check of the reset-pulse run makes the change's copy again, which
+  empties the copy's runs/signoff.csv that a recording run has just written:
+  a record's rows are taken from the copy before the own checks run, or from
+  its report.json (run S6).
 - The end bound of the ERROR window is derived from the constraints' bounds
   on the core_rst_n path and the core-up crossing; no run simulates those
   delays (design review, R6). The reset_pulses run uses one seed, one clock
