@@ -78,11 +78,15 @@ include tools/equiv.mk
 -include flow/top.mk
 -include flow/views.mk
 
-# continuous integration: each step runs, the failures are counted
+# continuous integration: each step runs, the failures are counted. The top's bench and mutants
+# take half of the time on a few cores, so they run beside the other steps, which share builds and
+# the change's copy and run in turn; a step whose status is missing counts as failed.
 .PHONY: ci bench-top bench-tile
-CI_STEPS = bench-top bench-tile eco-bench eco-saturation eco-resets place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_BESIDE = bench-top
+CI_STEPS = bench-tile eco-bench eco-saturation eco-resets place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
+CI_LOGS = $(BUILD)/ci
 
 bench-top:
 	signoff run signoff/mlsd.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/mlsd.ci
@@ -91,10 +95,20 @@ bench-tile:
 	signoff run signoff/mlsd_tile.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(BUILD)/signoff/mlsd_tile.ci
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	for step in $(CI_BESIDE); do \
+	  ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	wait; \
+	for step in $(CI_BESIDE); do \
+	  echo "=== $$step"; cat $(CI_LOGS)/$$step.log 2>/dev/null; \
+	  if test "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0; then passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
