@@ -323,3 +323,14 @@ the changed top against the patched RTL and of the spared tile against the
 tile's RTL, both EQUIVALENT; the saturated-counter run; the reset-pulse run,
 752 of 752 cases. The layout pictures that the run made are byte for byte
 those in doc/images.
+
+Continuous integration
+----------------------
+
+With both patches in the copy, a CI run took 2,609 s on the CI machine,
+against about 1,200 s for release 1.2. ``.ci/run`` on a clean clone here with
+an empty HOME took 1,364 s with a load of about three, and the top's bench
+and mutants (50 mutants of the whole top) took half of it. That step now runs
+beside the others, which share builds and the change's copy and still run in
+turn; the same clean run then took 792 s, 11 passed and 0 failed. A step
+planted to fail beside the others was counted as failed.

@@ -216,4 +216,5 @@ proof of the placed tile netlist, the early sign-off of both levels, and the
 floorplan check. It also applies the changes' patches to a copy beside the
 checkout and runs its lock, design and bench checks, the saturated-counter
 run and the reset-pulse run there, and closes with a count of passed and
-failed steps.
+failed steps. The top's bench and mutants, half of the time, run beside the
+other steps, which run in turn.
