@@ -175,22 +175,22 @@ spare_g67   13,5              37  558.279, 204.255
 spare_g68   14,5               3  587.196, 204.255
 ==========  =========  =========  ==================
 
-=============================  ===================  ===================
-figure                         release 1.2 top      changed top
-=============================  ===================  ===================
-cells added                    .                    19 of the fix, 1,088 spare
-cells removed, moved           .                    0, 0
-fill cells removed             .                    138 and 4,411
-nets routed again              .                    92 (24 and 68 tie nets)
-router                         .                    830 violations after the first pass, 0 after 40
-setup, SS func                 +156.5 ps            +156.6 ps
-hold, FF func                  +10.5 ps             +10.5 ps
-setup, SS shift                +883.5 ps            +883.4 ps
-hold, FF shift                 +10.5 ps             +10.5 ps
-slew, capacitance, fanout      0                    0
-spare area                     .                    121.9 um2, 4.35% of the top's 2,804 um2
-farthest top cell from a group .                    50.8 um (bound 80 um)
-=============================  ===================  ===================
+===============================  ===================  ===================
+figure                           release 1.2 top      changed top
+===============================  ===================  ===================
+cells added                      .                    19 of the fix, 1,088 spare
+cells removed, moved             .                    0, 0
+fill cells removed               .                    138 and 4,411
+nets routed again                .                    92 (24 and 68 tie nets)
+router                           .                    830 violations after the first pass, 0 after 40
+setup, SS func                   +156.5 ps            +156.6 ps
+hold, FF func                    +10.5 ps             +10.5 ps
+setup, SS shift                  +883.5 ps            +883.4 ps
+hold, FF shift                   +10.5 ps             +10.5 ps
+slew, capacitance, fanout        0                    0
+spare area                       .                    121.9 um2, 4.35% of the top's 2,804 um2
+farthest top cell from a group   .                    50.8 um (bound 80 um)
+===============================  ===================  ===================
 
 The slack is the stage's own on its extraction at both corners and in both
 modes. The sign-off command's structure, equivalence, crossings, frozen and

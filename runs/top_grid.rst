@@ -35,14 +35,14 @@ the mean of its pin bars' centres, fed at the middle of each bar.
 Grids judged
 ------------
 
-========  ==================================================  ==============  ==============  ===========  ========
-run       M8 and M9                                           VDD             VSS             SS setup     FF hold
-========  ==================================================  ==============  ==============  ===========  ========
-G0        1.6 um, 21.6 um (M8) and 41.472 um (M9) a net       5.53% u_tile_2  10.2% u_tile_0  +141.1 ps    +11.8 ps
-G1        2 um at 3 um, VSS VSS VDD                           3.51% u_tile_15 2.25% u_tile_8  +175.3 ps    +10.5 ps
-G2        2 um at 3 um, VSS VDD                               2.02% u_tile_7  2.89% u_tile_8  +152.8 ps    +10.5 ps
-G3        as G2, and M8 edge zones                            1.54% u_tile_15 2.36% u_tile_8  +156.5 ps    +10.5 ps
-========  ==================================================  ==============  ==============  ===========  ========
+========  ==================================================  ===============  ==============  ===========  ========
+run       M8 and M9                                           VDD              VSS             SS setup     FF hold
+========  ==================================================  ===============  ==============  ===========  ========
+G0        1.6 um, 21.6 um (M8) and 41.472 um (M9) a net       5.53% u_tile_2   10.2% u_tile_0  +141.1 ps    +11.8 ps
+G1        2 um at 3 um, VSS VSS VDD                           3.51% u_tile_15  2.25% u_tile_8  +175.3 ps    +10.5 ps
+G2        2 um at 3 um, VSS VDD                               2.02% u_tile_7   2.89% u_tile_8  +152.8 ps    +10.5 ps
+G3        as G2, and M8 edge zones                            1.54% u_tile_15  2.36% u_tile_8  +156.5 ps    +10.5 ps
+========  ==================================================  ===============  ==============  ===========  ========
 
 Slacks are the flow's after routing. G1 to G3 ran on commit c526af1 with the
 grid of commit a135bea and the settings of the table; G3 is that commit.
