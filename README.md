@@ -12,7 +12,8 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.3 is commit d1f238f. A core-register write that is in the
+Release 1.3 is commit d1f238f, and later commits change records, documents
+and CI only. A core-register write that is in the
 handshake when a core reset begins is never applied after that reset, for a
 reset of any length: the core takes no write for eleven core cycles after
 its internal reset is released, and then none until the fabric's request has
