@@ -45,7 +45,7 @@ $(TILE_EQUIV)/pass: $(TILE_EQUIV)/job.yaml $(TILE_EQUIV)/in/ref.v $(TILE_EQUIV)/
 
 # changed top after an ECO against the patched RTL, with the tiles compared at their pins
 # the Makefile sets ECO and ECO_TOP only after this file is read, to these same values
-ECO ?= reset_hold
+ECO ?= revision
 ECO_TOP ?= $(BUILD)/eco/$(ECO)/mlsd
 ECO_NETLIST ?= $(ECO_TOP)/final.v
 ECO_EQUIV ?= $(ECO_TOP)/equiv
