@@ -188,6 +188,12 @@ SCAN_TOP_CHAINS ?= $(CHECK_TOP)/scan_chains.txt
 XCHECK_RTL ?= $(sort $(TILE_RTL) $(TOP_RTL))
 XCHECK_NETLISTS ?= $(CHECK_TILE)/final.v $(CHECK_TOP)/final.v
 
+# spares that a metal-only change took into use (SPARES_USED, the top's list) are functional
+# cells and are left out of the counts of unused spares
+SPARES_USED ?=
+spare_filter = $(if $(SPARES_USED),awk 'NR == FNR { used[$$1] = 1; next } !($$2 in used)' $(SPARES_USED) -,cat)
+spare_used_note = $(if $(SPARES_USED),; $$(grep -c . $(SPARES_USED)) spares taken into use count as functional cells: $$(awk '{ printf "%s%s", sep, $$1; sep = ", " }' $(SPARES_USED)))
+
 # the kit's models name the RVT cells only, so run-time copies under the LVT names serve the rest
 $(SIM_BUILD)/cells.f: $(CELL_MODELS)
 	@mkdir -p $(SIM_BUILD)/cells
@@ -244,7 +250,7 @@ scan-sim: $(SIM_BUILD)/cells.f
 	@$(call sim_check,scan_chip,$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_TOP_CHAINS),\
 	  -f $(SIM_BUILD)/cells.f $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan/scan_shift.sv tb/scan/scan_chip_tb.sv \
 	  $(SIM_TOP) scan_chip_tb +scan_lengths=$(SIM_BUILD)/scan_chip_lengths.txt)
-	@echo "note  $$(cat $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) 2>/dev/null | grep -cE '^ *SDF[A-Za-z0-9_]+ +spare_g[0-9]+_flop_[0-9]+ ') spare flops in the netlists stand outside the chains with their inputs tied, and are not shifted"
+	@echo "note  $$(cat $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) 2>/dev/null | grep -E '^ *SDF[A-Za-z0-9_]+ +spare_g[0-9]+_flop_[0-9]+ ' | $(spare_filter) | grep -c .) spare flops in the netlists stand outside the chains with their inputs tied, and are not shifted$(spare_used_note)"
 	@$(call sim_summary,scan_tile scan_chip)
 
 # the top's RTL and its routed netlist, from X, through both resets, idle time and traffic
@@ -253,7 +259,7 @@ xcheck: $(SIM_BUILD)/cells.f
 	  -f $(SIM_BUILD)/cells.f $(XCHECK_RTL) tb/xcheck/xcheck_tb.sv $(SIM_TOP) xcheck_tb)
 	@$(call sim_check,xcheck_netlist,$(XCHECK_NETLISTS),\
 	  -f $(SIM_BUILD)/cells.f $(XCHECK_NETLISTS) tb/xcheck/xcheck_tb.sv $(SIM_TOP) xcheck_tb)
-	@echo "note  $$(cat $(XCHECK_NETLISTS) 2>/dev/null | grep -cE '^ *[A-Za-z0-9_]+ +spare_g[0-9]+_[a-z0-9_]+ ') spare cells in the netlists, tied and with no output read, reach no output that the check samples"
+	@echo "note  $$(cat $(XCHECK_NETLISTS) 2>/dev/null | grep -E '^ *[A-Za-z0-9_]+ +spare_g[0-9]+_[a-z0-9_]+ ' | $(spare_filter) | grep -c .) spare cells in the netlists, tied and with no output read, reach no output that the check samples$(spare_used_note)"
 	@$(call sim_summary,xcheck_rtl xcheck_netlist)
 
 # flat timing of the top with every tile's routed netlist and parasitics, and the figures of both
@@ -331,12 +337,13 @@ pictures: $(TILE)/place.png $(TOP)/place.png $(ECO_TOP)/final.png
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures equiv-eco eco-saturation \
-             $(if $(filter reset_hold,$(ECO)),eco-resets equiv-spare-tile)
+             $(if $(filter reset_hold revision,$(ECO)),eco-resets equiv-spare-tile)
 ECO_CHECKS = CHECK_TOP=$(ECO_TOP) CHECK_PLACED_TOP=$(ECO_TOP)/final.def CHECK_TILE=$(ECO_TILE) \
              $(if $(filter $(TILE),$(ECO_TILE)),,CHECK_PLACED_TILE=$(ECO_TILE)/final.def FIGURES_TILE_NAME=mlsd_tile_spares FIGURES_TILE_DEF_NAME=build/mlsd_tile/final.def) \
              XCHECK_RTL="$(sort $(addprefix $(ECO_COPY)/,$(TILE_RTL) $(TOP_RTL)))" \
              FIGURES_SIGNOFF=$(ECO_BUILD)/signoff FIGURES_TOP_NAME=mlsd_$(ECO) \
-             FIGURES_TOP_CONFIG=$(ECO_COPY)/signoff/mlsd_$(ECO).toml FIGURES_TOP_DEF_NAME=build/mlsd/final.def
+             FIGURES_TOP_CONFIG=$(ECO_COPY)/signoff/mlsd_$(ECO).toml FIGURES_TOP_DEF_NAME=build/mlsd/final.def \
+             $(if $(ECO_SPARES_USED_$(ECO)),SPARES_USED=$(ECO_SPARES_USED_$(ECO)))
 signoff: eco-tile-all eco-synth eco-change eco-gds eco-views
 	@status=0; \
 	$(MAKE) --no-print-directory eco-copy > /dev/null || status=1; \
@@ -365,18 +372,22 @@ release:
 # off again in the copy, since the top's bench tests it where it stands and its run must be of the
 # patched RTL. reset_hold also puts spare cells into both levels, the tile's by a stage of its own
 # on the release's routed tile.
-ECO ?= reset_hold
+ECO ?= revision
 ECO_PATCHES_counter_clear = counter_clear
 ECO_PATCHES_reset_hold = counter_clear reset_hold
+ECO_PATCHES_revision = counter_clear reset_hold revision
 ECO_PATCHES = $(ECO_PATCHES_$(ECO))
 ECO_START_counter_clear = mlsd
 ECO_START_reset_hold = eco/counter_clear/mlsd
+ECO_START_revision = eco/reset_hold/mlsd
 ECO_START = $(BUILD)/$(ECO_START_$(ECO))
 ECO_BEFORE_reset_hold = counter_clear
+ECO_BEFORE_revision = reset_hold
 ECO_BEFORE = $(ECO_BEFORE_$(ECO))
 SPARE_TILE ?= $(BUILD)/eco/reset_hold/mlsd_tile
 ECO_TILE_counter_clear = $(TILE)
 ECO_TILE_reset_hold = $(SPARE_TILE)
+ECO_TILE_revision = $(SPARE_TILE)
 ECO_TILE = $(ECO_TILE_$(ECO))
 ECO_COPY = $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-$(ECO)
 ECO_BUILD = $(BUILD)/eco/$(ECO)
@@ -394,7 +405,7 @@ eco-copy:
 	git archive HEAD | tar -x -C $(ECO_COPY)
 	for name in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 < eco/$$name.patch || exit 1; done
 	ln -sfn $(abspath $(ECO_BUILD)) $(ECO_COPY)/build
-	$(if $(filter $(TILE),$(ECO_TILE)),ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile,mkdir -p $(ECO_TILE))
+	$(if $(filter $(ECO_BUILD)/mlsd_tile,$(ECO_TILE)),mkdir -p $(ECO_TILE),ln -sfn $(shell realpath -m --relative-to=$(ECO_BUILD) $(ECO_TILE)) $(ECO_BUILD)/mlsd_tile)
 	ln -sfn ../../mlsd_tile $(ECO_BUILD)/tile_release
 	ln -sfn ../../lib $(ECO_BUILD)/lib
 	ln -sfn $(shell realpath -m --relative-to=$(ECO_BUILD) $(ECO_START)) $(ECO_BUILD)/release
@@ -482,11 +493,14 @@ $(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/scan_chains.txt &: FO
 endif
 
 ECO_INPUTS_reset_hold = flow/spares.tcl $(foreach view,mlsd_tile.lef mlsd_tile_SS.lib mlsd_tile_FF.lib,$(SPARE_TILE_VIEWS)/$(view))
+ECO_INPUTS_revision = $(foreach view,mlsd_tile.lef mlsd_tile_SS.lib mlsd_tile_FF.lib,$(SPARE_TILE_VIEWS)/$(view))
+# a metal-only change writes the spares that it takes into use, which then count as functional cells
+ECO_SPARES_USED_revision = $(ECO_TOP)/spares_used.txt
 $(ECO_TOP)/eco.sum: $(ECO_START)/final.odb $(ECO_START)/scan_chains.txt eco/$(ECO).tcl flow/eco.tcl flow/top/bands.tcl \
                     $(TOP_FLOW) $(TOP_SDC) $(ECO_INPUTS_$(ECO)) FORCE
 	$(stamp)
 
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/scan_chains.txt &: $(ECO_TOP)/eco.sum
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/scan_chains.txt $(ECO_SPARES_USED_$(ECO)) &: $(ECO_TOP)/eco.sum
 	@mkdir -p $(ECO_TOP)
 	$(ECO_TOP_ENV) $(TOP_FAST_ENV) TILE_FAST_LIBERTY=$(ECO_TILE)/views/mlsd_tile_FF.lib START_DB=$(ECO_START)/final.odb \
 	SCAN_CHAINS_IN=$(ECO_START)/scan_chains.txt $(PNR_RUN) eco/$(ECO).tcl > $(ECO_TOP)/eco.log 2>&1 || (tail -20 $(ECO_TOP)/eco.log; exit 1)

@@ -48,8 +48,8 @@ The gate-level change
 The script reads the release's routed database and changes its netlist as an
 ECO engineer would by hand. Every cell and net that it edits is found by query
 (a register by its RTL name, the multiplexer in front of its D pin, the
-buffer tree of an input port) and named in eco_report.txt. The release has no
-spare cells, so the change is an all-layer ECO. Each new cell takes the fill
+buffer tree of an input port) and named in eco_report.txt. Releases 1.2 and
+1.3 had no spare cells to use, so those changes are all-layer ECOs. Each new cell takes the fill
 in the nearest run of free sites to the cells on its nets, and the rest of
 that run is filled again. No start cell moves. The router's M6 and M7
 obstructions of the release are put back, the global routes of the touched
@@ -122,3 +122,93 @@ obstructions of every routing layer with the release's, since only the
 threshold implant layers' obstructions follow the new cells. The top is
 changed on the spared tile's views, whose power enters its configuration.
 ``make signoff ECO=counter_clear`` still builds and signs off release 1.2.
+
+revision
+--------
+
+REVISION at 0x020 reads 0x00000104 (the interface description, Registers),
+so that a driver can tell release 1.4 and later apart. It is the first
+metal-only change: it starts from release 1.3's changed top, takes spare cells
+of that top into use, and adds, removes, resizes and moves no cell. Fill is
+untouched, so the base layers are release 1.3's. The tile is release 1.3's
+spared tile.
+
+In the RTL, a read of 0x020 (haddr[11:2] = 0x008) at a word transfer loads
+the constant into hrdata as a read of ID does. At the gate level that is a
+decode of the read's address phase and an OR2 at the D pin of each hrdata
+bit that reads 1 (bits 8 and 2):
+
+===============  ====================================  ==================  =================
+net              function                              spare cell          place (um)
+===============  ====================================  ==================  =================
+upper            OR4(haddr[6], [7], [8], [9])          spare_g14_or4_0     315.1, 122.7
+lower            OR4(haddr[10], [11], [2], [3])        spare_g15_or4_0     345.9, 123.0
+zeros            NOR2(upper, lower)                    spare_g14_nor_1     315.3, 123.3
+word             AND2(zeros, haddr[4] inverted)        spare_g14_and_1     315.9, 123.3
+start            AND2(haddr[5], transfer)              spare_g14_and_0     314.7, 122.4
+valid            AND2(aligned, fab_rst_n)              spare_g15_and_1     345.5, 123.0
+access           NAND2(valid, start)                   spare_g14_nand_1    316.7, 122.2
+read             NOR2(access, hwrite)                  spare_g14_nor_0     314.8, 122.7
+read_term        AND2(word, read)                      spare_g15_and_0     345.0, 122.4
+hrdata_2_d       OR2(old D of hrdata[2], read_term)    spare_g14_or_0      315.6, 123.3
+hrdata_8_d       OR2(old D of hrdata[8], read_term)    spare_g15_or_0      345.0, 122.2
+===============  ====================================  ==================  =================
+
+The AHB slave lies at x 273 to 330 um in the spine, at y 122 to 148 um, and
+groups spare_g14 and spare_g15 are the two nearest its hrdata flops (8.5 and
+21.3 um from the flops that they feed). The script takes each cell from the
+nearest group that still has a free one of its kind. The decode needs the
+fabric reset, since hrdata is zero while fab_rst_n is low, and it needs
+hreadyout through the transfer term, since no transfer starts in the first
+cycle of ERROR or in a wait state. Every tap is found by query and is the net
+of the signal's buffer tree with the wanted polarity that has a pin nearest
+the spare cell:
+
+=========================  =====================================  ======================
+signal                     tapped net, as the query finds it      distance to its spare
+=========================  =====================================  ======================
+haddr[2], [3]              buffer nets net8899, net289            12.4, 10.4 um
+haddr[4], inverted         eco_net_index_haddr4 (release 1.2's    11.1 um
+                           inverter for transfer_index[2])
+haddr[5] to [8]            input buffer nets net291 to net294     17.7 to 18.4 um
+haddr[9], [10], [11]       net16751, net285, net286               16.7, 14.9, 14.9 um
+hwrite                     buffer net net14899                    6.4 um
+transfer                   buffer of the AND4 of hsel,            4.8 um
+                           htrans[1], hready and hreadyout
+                           (net16812)
+aligned                    inverter of the OR5 of haddr[1:0] and  15.4 um
+                           the three hsize bits (net6686)
+fab_rst_n                  input buffer net net283                9.8 um
+=========================  =====================================  ======================
+
+haddr[4] is taken inverted because its true tree, since release 1.2's change,
+ends at the south edge, 128 um away, beyond the 80 um reach. Every tap is
+within the reach, so no repeater is needed. The change touches 29 nets: the
+11 new ones, the 14 tapped nets, the D nets of the two hrdata bits, which now
+end on the OR2 gates, and the tie nets of the two groups, which lose the 22
+inputs of the used cells. The used spares keep their places and names, leave
+their tie nets, and have every input on a functional net. The other cells of
+both groups stay on their ties. The touched nets are routed again
+incrementally. The detailed router can move a few neighbours of the new wires
+to clear its own violations, so the goal on nets_rerouted is 45, 29 and 16 for
+neighbours.
+
+The new paths start at the AHB inputs (1.1 ns of input delay at the mean
+clock arrival) and end at the two hrdata flops, through at most six gates and
+about 120 um of existing input wire from the south edge. With about 80 ps a
+gate at SS and the input wire's 150 ps, the arrival is near 1.9 ns against
+2.5 ns less the 75 ps of uncertainty, so about 0.6 ns of setup slack is
+expected at SS. At FF, the shortest new path has four gates from haddr[4],
+about 150 ps, which is well above the 8 ps of hold uncertainty.
+
+The script writes spares_used.txt beside the changed top. The own checks that
+count spare cells apart (scan shift, four-state, floorplan and level figures)
+take the cells listed there as functional cells, and name them.
+
+A later metal-only change of the value takes one OR2 for each bit that turns
+to 1, with its A input on the bit's old D net and its B input on read_term. A
+bit that turns to 0 has its OR2's B input moved from read_term to its group's
+tie net. spare_g14 and spare_g15 have no OR2 left, but an inverter and a
+NOR2 make one (three more in the two groups), and spare_g13, spare_g29,
+spare_g30 and spare_g31 each hold an OR2 within 50 um of the slave's hrdata
+flops. ``make signoff ECO=reset_hold`` still builds and signs off release 1.3.

@@ -58,9 +58,25 @@ proc pass_through {master} {
     regexp {^(BUF|HB|INV|CKINV)} [$master getName]
 }
 
-# spare cells stand unused for later metal-only changes, and every count names them apart
+# spare cells stand unused for later metal-only changes, and every count names them apart; the
+# top's spares that a metal-only change took into use count as functional cells, by its list
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne "" && $::env(LEVEL) ne "tile"} {
+    set used_file [open $::env(SPARES_USED)]
+    foreach line [split [read $used_file] \n] {
+        if {[llength $line]} {
+            dict set used_spares [lindex $line 0] 1
+        }
+    }
+    close $used_file
+    if {![dict size $used_spares]} {
+        error "check: $::env(SPARES_USED) names no spare cell"
+    }
+    puts "note  [dict size $used_spares] spare cells taken into use count as functional: [join [dict keys $used_spares] {, }]"
+}
+
 proc spare {inst} {
-    string match spare_* [$inst getName]
+    expr {[string match spare_* [$inst getName]] && ![dict exists $::used_spares [$inst getName]]}
 }
 
 proc driver_of {net} {

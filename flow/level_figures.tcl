@@ -35,6 +35,20 @@ set flavours {}
 set spare_cells 0
 set spare_flops 0
 set spare_area 0
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne "" && $level eq "top"} {
+    set used_file [open $::env(SPARES_USED)]
+    foreach line [split [read $used_file] \n] {
+        if {[llength $line]} {
+            dict set used_spares [lindex $line 0] 1
+        }
+    }
+    close $used_file
+    if {![dict size $used_spares]} {
+        error "figures: $::env(SPARES_USED) names no spare cell"
+    }
+}
+set used_found 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -43,7 +57,9 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $used_spares [$inst getName]]} {
+        incr used_found
+    } elseif {[string match spare_* [$inst getName]]} {
         incr spare_cells
         incr spare_flops [$master isSequential]
         set spare_area [expr {$spare_area + $area}]
@@ -61,7 +77,11 @@ figure utilization [format "%.1f %%" [expr {100.0 * ($cell_area + $macro_area) /
 set cells [tcl::mathop::+ {*}[dict values $flavours]]
 set slvt [expr {[dict exists $flavours SL] ? [dict get $flavours SL] : 0}]
 figure "SLVT share" [format "%.1f %%" [expr {100.0 * $slvt / $cells}]] "at most 25 % of the cells" [judge [expr {$slvt <= 0.25 * $cells}]]
-figure "spare cells" $spare_cells [format "none, %d flops, %.2f %% of the core, for metal-only changes" $spare_flops [expr {100.0 * $spare_area / $core_area}]] reported
+if {$used_found != [dict size $used_spares]} {
+    error "figures: [dict size $used_spares] spare cells listed as used, $used_found of them in the $level"
+}
+set used_note [expr {$used_found ? ", $used_found more taken into use and counted as cells ([join [lsort [dict keys $used_spares]] {, }])" : ""}]
+figure "spare cells" $spare_cells [format "none, %d flops, %.2f %% of the core, for metal-only changes%s" $spare_flops [expr {100.0 * $spare_area / $core_area}] $used_note] reported
 
 # insertion delay of the core clock at the registers, clock gates, tiles and spare flops left out;
 # a spare flop's clock pin is tied until a change clocks it
@@ -70,7 +90,7 @@ set spares_out 0
 foreach pin [all_registers -clock_pins] {
     set cell [$pin instance]
     if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
-    if {[string match spare_* [get_full_name $cell]]} {
+    if {[string match spare_* [get_full_name $cell]] && ![dict exists $used_spares [get_full_name $cell]]} {
         incr spares_out
         continue
     }
