@@ -697,6 +697,217 @@ index 0000000..6735408
 +    ["M9", 608.580, 322.176],
 +    ["M9", 608.580, 325.899],
 +]
+diff --git a/tb/README.rst b/tb/README.rst
+index 415ae03..3c5db0d 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -82,18 +82,24 @@ core_reset    long reset in mid-traffic with a waiting write and accesses    186
+ fabric_reset  four-cycle fabric resets in mid-traffic, COEF read and COEF    971     0.2        0.3
+               write in the first cycle after the release, a write waiting
+               as the fabric enters reset (APPLIED decides)
+-ahb           ID, unmapped and read-only accesses with no wait state,        3435    0.5        0.5
+-              DROPS and LATE clears with wait states, wrong size and
+-              alignment (two-cycle ERROR), back-to-back transfers, IDLE and
+-              SEQ transfers, hready low from another slave; then DROPS and
+-              LATE clears in bursts over the input rate with late tails, a
+-              drop and a late tail in the core cycle of a clear (not
+-              counted) with a read in the first fab_clk cycle after the
+-              write, writes to ID, BEATS and APPLIED ignored, a LATE clear
+-              cut by a fabric reset (APPLIED decides), a DROPS clear on the
+-              beat of an adaptation result (both take effect), a DROPS
+-              clear cut by a core reset (ERROR) and clears in core reset
+-              (ERROR)
++ahb           ID, unmapped and read-only accesses with no wait state, DROPS  4125    0.6        0.6
++              and LATE clears with wait states, wrong size and alignment
++              (two-cycle ERROR), back-to-back transfers, IDLE and SEQ
++              transfers, hready low from another slave; then DROPS and LATE
++              clears in bursts over the input rate with late tails, a drop
++              and a late tail in the core cycle of a clear (not counted)
++              with a read in the first fab_clk cycle after the write,
++              writes to ID, BEATS and APPLIED ignored, a LATE clear cut by
++              a fabric reset (APPLIED decides), a DROPS clear on the beat
++              of an adaptation result (both take effect), a DROPS clear cut
++              by a core reset (ERROR) and clears in core reset (ERROR);
++              then a REVISION word read at 0x020 (OKAY at once, every other
++              size and alignment ERROR), REVISION writes ignored, REVISION
++              read back to back with ID and core registers, at the first
++              fab_clk edge after a fabric reset, in core reset behind
++              core-register ERRORs and in the second ERROR cycle at the
++              core release, and offsets 0x024 to 0xFFC one address bit from
++              REVISION or ID (read 0, writes ignored)
+ noise         full rate with strong coloured noise (about a quarter of the   3267    0.7        0.5
+               symbols wrong), so that arithmetic and tie rules show in
+               the decisions, and a COEF write midway
+diff --git a/tb/mlsd_tb.sv b/tb/mlsd_tb.sv
+index cb55476..f977696 100644
+--- a/tb/mlsd_tb.sv
++++ b/tb/mlsd_tb.sv
+@@ -568,9 +568,9 @@ module mlsd_tb;
+       fail($sformatf("%s: 0x%03h size %0d gave resp %b after %0d wait states, expected the two-cycle ERROR", what, address, size, bus[0].resp, bus[0].waits));
+   endtask
+ 
+-  task automatic expect_quick(bit write, logic [11:0] address, logic [31:0] expected, string what);
++  task automatic expect_quick(bit write, logic [11:0] address, logic [31:0] expected, string what, input bit aligned = 0);
+     bus = {transfer(write, address, junk.next())};
+-    ahb_run();
++    ahb_run(aligned);
+     if (bus[0].resp !== 1'b0 || bus[0].waits != 0 || (!write && bus[0].rdata !== expected))
+       fail($sformatf("%s: 0x%03h gave %h resp %b after %0d wait states, expected %h OKAY at once", what, address, bus[0].rdata, bus[0].resp, bus[0].waits, expected));
+   endtask
+@@ -1569,7 +1569,8 @@ module mlsd_tb;
+ 
+     // fabric and unmapped registers answer at once
+     expect_quick(0, REG_ID, ID_VALUE, "ID");
+-    expect_quick(0, 12'h020, 32'h0, "unmapped read");
++    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION");
++    expect_quick(0, 12'h024, 32'h0, "unmapped read");
+     expect_quick(0, 12'h3F0, 32'h0, "unmapped read");
+     expect_quick(0, 12'hFFC, 32'h0, "unmapped read");
+     expect_quick(1, 12'h024, 32'h0, "unmapped write");
+@@ -1595,7 +1596,7 @@ module mlsd_tb;
+     expect_error(0, 12'h00A, "misaligned read");
+     expect_error(1, 12'h009, "misaligned write");
+     expect_error(1, 12'h00F, "misaligned write");
+-    expect_error(0, 12'h023, "misaligned unmapped read");
++    expect_error(0, 12'h023, "misaligned REVISION read");
+     expect_model_read(REG_COEF, "COEF after refused writes");
+     expect_model_read(REG_CTRL, "CTRL after refused writes");
+ 
+@@ -1969,6 +1970,126 @@ module mlsd_tb;
+     wait_cycles(100);
+   endtask
+ 
++  // the two-cycle ERROR, with hrdata 0 for a read
++  task automatic expect_revision_error(bit write, logic [11:0] address, logic [2:0] size, string what);
++    expect_error(write, address, what, size);
++    if (!write && bus[0].rdata !== 32'h0)
++      fail($sformatf("%s: 0x%03h size %0d gave hrdata %h with ERROR", what, address, size, bus[0].rdata));
++  endtask
++
++  // fabric registers answer with no wait state and core registers may wait, unless the core is down
++  task automatic check_sequence(string what, bit core_down = 0);
++    logic [31:0] expected;
++    bit fabric;
++    model.update(cycle, cycle);
++    foreach (bus[i]) begin
++      expected = bus[i].write ? 32'h0 : model.register_value(bus[i].address);
++      fabric = bus[i].address == REG_ID || bus[i].address == REG_REVISION || bus[i].address >= 12'h024;
++      if (bus[i].size != WORD || bus[i].address[1:0] != 0 || (core_down && !fabric)) begin
++        if (bus[i].resp !== 1'b1 || bus[i].waits != 1 || (!bus[i].write && bus[i].rdata !== 32'h0))
++          fail($sformatf("%s: transfer %0d, %s 0x%03h size %0d gave %h resp %b after %0d wait states, expected the two-cycle ERROR",
++                         what, i, bus[i].write ? "write" : "read", bus[i].address, bus[i].size, bus[i].rdata, bus[i].resp, bus[i].waits));
++        continue;
++      end
++      if (bus[i].resp !== 1'b0 || (fabric && bus[i].waits != 0) || (!bus[i].write && bus[i].rdata !== expected))
++        fail($sformatf("%s: transfer %0d, %s 0x%03h gave %h resp %b after %0d wait states, expected %h OKAY",
++                       what, i, bus[i].write ? "write" : "read", bus[i].address, bus[i].rdata, bus[i].resp, bus[i].waits, expected));
++    end
++  endtask
++
++  task automatic test_revision();
++    logic [11:0] unmapped[$];
++    realtime released;
++    core_write(REG_COEF, coef(6, 18, -4));
++    core_write(REG_STEP, 32'h00300030);
++    core_sync();
++    set_traffic(TRAFFIC_NOMINAL);
++
++    // only a word read at 0x020 answers
++    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION word read");
++    for (int size = 0; size < 8; size++)
++      if (size != WORD)
++        expect_revision_error(0, REG_REVISION, size, "REVISION read of a wrong size");
++    for (int offset = 1; offset < 4; offset++)
++      expect_revision_error(0, REG_REVISION + offset, WORD, "misaligned REVISION read");
++    expect_revision_error(0, 12'h021, 3'd0, "misaligned REVISION byte read");
++    expect_revision_error(0, 12'h022, 3'd1, "misaligned REVISION halfword read");
++    expect_revision_error(0, 12'h023, 3'd0, "misaligned REVISION byte read");
++    expect_revision_error(1, REG_REVISION, 3'd1, "REVISION halfword write");
++    expect_revision_error(1, 12'h022, WORD, "misaligned REVISION write");
++    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION after refused accesses");
++
++    // writes to REVISION change nothing
++    bus = {transfer(1, REG_REVISION, 32'hFFFF_FFFF), transfer(0, REG_REVISION), transfer(1, REG_REVISION, 32'h0000_0105), transfer(0, REG_REVISION)};
++    ahb_run();
++    check_sequence("REVISION write and read back to back");
++    expect_quick(1, REG_REVISION, 32'h0, "REVISION write");
++    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION after a write");
++    expect_read(REG_APPLIED, last_applied, "APPLIED after REVISION writes");
++    expect_model_read(REG_CTRL, "CTRL after REVISION writes");
++    expect_model_read(REG_COEF, "COEF after REVISION writes");
++    expect_model_read(REG_STEP, "STEP after REVISION writes");
++
++    // one address bit away from REVISION or ID, and the top of the map
++    unmapped = {12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h060, 12'h080, 12'h0A0,
++                12'h100, 12'h120, 12'h200, 12'h220, 12'h400, 12'h420, 12'h800, 12'h820, 12'hFE0, 12'hFFC};
++    foreach (unmapped[i])
++      expect_quick(0, unmapped[i], 32'h0, "unmapped read");
++    bus = {};
++    foreach (unmapped[i])
++      bus.push_back(transfer(1, unmapped[i], 32'hFFFF_FFFF));
++    bus.push_back(transfer(0, REG_REVISION));
++    bus.push_back(transfer(0, REG_ID));
++    ahb_run();
++    check_sequence("unmapped writes back to back");
++    expect_read(REG_APPLIED, last_applied, "APPLIED after unmapped writes");
++    expect_model_read(REG_CTRL, "CTRL after unmapped writes");
++    expect_model_read(REG_COEF, "COEF after unmapped writes");
++    expect_model_read(REG_STEP, "STEP after unmapped writes");
++
++    // back to back with ID and core registers
++    bus = {transfer(0, REG_REVISION), transfer(0, REG_ID), transfer(0, REG_REVISION), transfer(0, REG_CTRL),
++           transfer(0, REG_REVISION), transfer(0, REG_COEF), transfer(0, REG_REVISION, 0, WORD, SEQ), transfer(0, REG_ID),
++           transfer(0, REG_STEP), transfer(0, REG_REVISION), transfer(0, 12'h024), transfer(0, REG_REVISION)};
++    ahb_run();
++    check_sequence("REVISION back to back");
++
++    // at the first rising fab_clk edge after a fabric reset
++    fabric_reset_low(4);
++    released = $realtime;
++    bus = {transfer(0, REG_REVISION), transfer(0, REG_CTRL), transfer(0, REG_REVISION)};
++    ahb_run(1);
++    if (bus[0].start < released || bus[0].start - released > fab_period_ns)
++      fail($sformatf("REVISION read after a fabric reset started %0.3f ns after the release", bus[0].start - released));
++    check_sequence("REVISION after a fabric reset");
++
++    // in core reset, also behind core-register ERRORs
++    core_sync();
++    core_reset_fall();
++    wait_cycles(20);
++    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION in core reset");
++    bus = {transfer(0, REG_CTRL), transfer(0, REG_REVISION), transfer(1, REG_COEF, coef(4, 4, 4)), transfer(0, REG_REVISION),
++           transfer(0, REG_ID), transfer(0, REG_REVISION), transfer(0, REG_BEATS), transfer(0, REG_REVISION, 0, 3'd1),
++           transfer(0, REG_REVISION), transfer(1, REG_REVISION, 32'hFFFF_FFFF), transfer(0, REG_REVISION)};
++    ahb_run();
++    write_pending = 0;
++    check_sequence("REVISION in core reset", 1);
++
++    // REVISION in the second ERROR cycle at the release
++    wait_cycles(10);
++    @(negedge fab_clk);
++    bus = {transfer(0, REG_CTRL), transfer(0, REG_REVISION), transfer(0, REG_ID), transfer(0, REG_REVISION)};
++    core_reset_rise();
++    ahb_run(1);
++    if (bus[0].start < core_rise_time || bus[0].start - core_rise_time > fab_period_ns)
++      fail($sformatf("CTRL read at the core release started %0.3f ns after the release", bus[0].start - core_rise_time));
++    check_sequence("REVISION at the core release", 1);
++    wait_cycles(30);
++    expect_defaults("registers after a core reset with REVISION reads");
++    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION after a core reset");
++    wait_cycles(20);
++  endtask
++
+   // counters at the limit, run only from tb/saturation/saturation_tb.sv, which makes the deposit
+   task automatic test_saturation();
+     longint first;
+@@ -2082,6 +2203,7 @@ module mlsd_tb;
+       "ahb": begin
+         test_ahb();
+         test_clear();
++        test_revision();
+       end
+       "noise": test_noise();
+       "ties": test_ties();
 diff --git a/tests/faults/revision_decode.patch b/tests/faults/revision_decode.patch
 new file mode 100644
 index 0000000..afded76
