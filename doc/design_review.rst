@@ -476,3 +476,140 @@ rule in every case. The faults were in the documents, and each is fixed there.
      - sound
      - none
      - no run; the one-cycle reset in test mode is reported, not judged
+
+Review of the REVISION register
+-------------------------------
+
+Release 1.4 adds REVISION at 0x020 and makes it from spare cells of release
+1.3's routed top. It was reviewed with the requirements, the specification,
+the interface description, the patch and the plan of the gate-level change,
+with the script, its report and the routed netlists and DEF files of both
+releases, without the bench. The reviewer traced every tap back to its port,
+evaluated the new gates against the RTL's read term over all 262,144
+combinations of haddr, hsize, hwrite, hreadyout and fab_rst_n (no mismatch),
+and compared the two releases cell by cell and net by net. No fault of the
+function was found. The faults were in the documents and are fixed there,
+except V12, which is listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The decode of 0x020 against ID at 0x000, the unmapped 0x024 and up,
+       and every offset one address bit away from 0x020 (0x000, 0x024,
+       0x028, 0x030, 0x060, 0x0A0, 0x120, 0x220, 0x420, 0x820). The RTL
+       compares haddr[11:2] whole, and 0x020 is neither mapped nor a core
+       register.
+     - sound
+     - none
+     - ``ahb`` (every one of these offsets), and the decode fault that the
+       change's sign-off plants
+   * - V2
+     - A wrong size or alignment at 0x020, read or write, gives the
+       two-cycle ERROR with hrdata 0, since the read term holds the
+       aligned-word term.
+     - sound
+     - none
+     - ``ahb`` (hsize 0 to 7 and haddr 0x021 to 0x023)
+   * - V3
+     - A REVISION read whose address phase falls in ERROR's second cycle
+       (hreadyout high) is taken and ends OKAY with the value, in the RTL
+       and in the gates.
+     - sound
+     - none
+     - ``ahb`` (REVISION at the core release)
+   * - V4
+     - REVISION read in a core reset, with fab_rst_n low (hrdata stays 0,
+       the read term holds fab_rst_n), and at the first edge after
+       fab_rst_n rises.
+     - sound
+     - none
+     - ``ahb`` (all three)
+   * - V5
+     - Back-to-back transfers, hready low from another slave, IDLE and BUSY
+       transfers, and writes to 0x020, which end OKAY with no effect.
+     - sound
+     - none
+     - ``ahb``
+   * - V6
+     - The OR2 at the D pins of bits 2 and 8 against the RTL in every state,
+       reachable or not. The RTL ORs the read term into the read data, so
+       the two are equal.
+     - sound
+     - none
+     - ``equiv`` and ``rtl`` of the sign-off, and the equivalence tool's
+       proof, which fails on release 1.3's top
+   * - V7
+     - What the used spares leave: no input of a used cell stays on a tie
+       net, every unused cell is fully tied to its own group's net, and no
+       unused output is connected.
+     - sound
+     - none
+     - ``structure`` and ``frozen`` (base layers) of the sign-off
+   * - V8
+     - Setup at SS and hold at FF of the new paths, recomputed from the path
+       reports (+633 ps and +123.6 ps, about +585 and +105 ps with the 5%
+       derate taken by hand); the old paths into the two flops now pass an
+       OR2 and still meet.
+     - sound
+     - none
+     - ``slack`` of the sign-off
+   * - V9
+     - The plan said that the tie nets lose 22 inputs; the used cells have
+       26 (16 and 10).
+     - minor
+     - The ECO notes give 26.
+     - the plan
+   * - V10
+     - The plan said that an inverter and a NOR2 give three more OR2
+       functions in the two groups; both NOR2 of spare_g14 are used.
+     - minor
+     - The notes give two in spare_g15 and one from spare_g14's NAND2 and
+       inverters.
+     - the plan
+   * - V11
+     - The plan named the aligned term as an inverter of the OR5 of the
+       three hsize bits, which read literally is never true for a word
+       access; hsize[1] enters inverted.
+     - minor
+     - The notes say that hsize[1] is inverted.
+     - the plan
+   * - V12
+     - The script takes every decode gate from the group nearest the hrdata
+       flops' centre, so the chain crosses between spare_g14 and spare_g15
+       four times, and the read net is driven by a NOR2xp33 over about
+       30 um, at 293 ps of slew at SS (92% of its limit).
+     - minor
+     - none in this change; a later change places each gate by its loads
+     - ``electrical`` of the sign-off (no violation)
+   * - V13
+     - The interface said that a driver reading 0 at 0x020 tells releases
+       1.0 to 1.3 apart by behaviour. Releases 1.0 and 1.1 behave alike at
+       the registers, and a probing write of DROPS clears the counter.
+     - minor
+     - The interface says what a driver can and cannot tell, and that it
+       waits for release 1.3's end bound.
+     - the interface description
+   * - V14
+     - Release 1.3's changed top had its goal on nets_rerouted set at 184
+       before its run, missed at 975 and raised to 1,000 afterwards.
+     - minor
+     - Stands in release 1.3; the README's Open list gives the cause (68
+       tie nets of 38 pins over the fill of the dense spine) and what a
+       respin would do instead. This change set its goal before its sign-off
+       run and did not raise it.
+     - run E3; this change's goals
+   * - V15
+     - The CI script named the synthesis, layout, simulation and
+       equivalence programs in its check of installed tools, which only
+       the tools folder may name.
+     - minor
+     - The list is in the tools folder, which the CI script reads; a
+       missing list or program fails CI.
+     - CI

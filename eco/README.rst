@@ -176,8 +176,9 @@ hwrite                     buffer net net14899                    6.4 um
 transfer                   buffer of the AND4 of hsel,            4.8 um
                            htrans[1], hready and hreadyout
                            (net16812)
-aligned                    inverter of the OR5 of haddr[1:0] and  15.4 um
-                           the three hsize bits (net6686)
+aligned                    inverter of the OR5 of haddr[1:0],     15.4 um
+                           hsize[0], hsize[2] and hsize[1]
+                           inverted (net6686)
 fab_rst_n                  input buffer net net283                9.8 um
 =========================  =====================================  ======================
 
@@ -185,8 +186,8 @@ haddr[4] is taken inverted because its true tree, since release 1.2's change,
 ends at the south edge, 128 um away, beyond the 80 um reach. Every tap is
 within the reach, so no repeater is needed. The change touches 29 nets: the
 11 new ones, the 14 tapped nets, the D nets of the two hrdata bits, which now
-end on the OR2 gates, and the tie nets of the two groups, which lose the 22
-inputs of the used cells. The used spares keep their places and names, leave
+end on the OR2 gates, and the tie nets of the two groups, which lose the 26
+inputs of the used cells (16 and 10). The used spares keep their places and names, leave
 their tie nets, and have every input on a functional net. The other cells of
 both groups stay on their ties. The touched nets are routed again
 incrementally. The detailed router can move a few neighbours of the new wires
@@ -208,7 +209,8 @@ take the cells listed there as functional cells, and name them.
 A later metal-only change of the value takes one OR2 for each bit that turns
 to 1, with its A input on the bit's old D net and its B input on read_term. A
 bit that turns to 0 has its OR2's B input moved from read_term to its group's
-tie net. spare_g14 and spare_g15 have no OR2 left, but an inverter and a
-NOR2 make one (three more in the two groups), and spare_g13, spare_g29,
+tie net. spare_g14 and spare_g15 have no OR2 left, but a NOR2 and an
+inverter make one (two more in spare_g15), a NAND2 with both inputs
+inverted makes one more in spare_g14, and spare_g13, spare_g29,
 spare_g30 and spare_g31 each hold an OR2 within 50 um of the slave's hrdata
 flops. ``make signoff ECO=reset_hold`` still builds and signs off release 1.3.

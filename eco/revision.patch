@@ -15,7 +15,7 @@ index f21775e..26b9318 100644
  ----
  
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 7eee393..b74d458 100644
+index 7eee393..ccfcb44 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -71,6 +71,7 @@ offset   name      kind  reset       fields
@@ -39,12 +39,12 @@ index 7eee393..b74d458 100644
 +at once, also while the core is in reset. Releases 1.0 to 1.3 have no
 +REVISION: 0x020 is unmapped there and reads 0, which is no valid revision, as
 +every release from 1.4 on has a major number of at least 1. A driver that
-+reads 0 at 0x020 runs on release 1.3 or earlier, and tells those apart by
-+behaviour only: DROPS and LATE clear on a write from release 1.2 on, and the
-+end bound of the window after a core reset (Access timing around resets) is
-+7 core_clk cycles plus 2 fab_clk cycles before release 1.3. A driver that
-+does not know the release waits for release 1.3's bound, which holds for
-+every release.
++reads 0 at 0x020 runs on release 1.3 or earlier, and waits for release 1.3's
++end bound after a core reset (Access timing around resets), which holds for
++every earlier release too. The registers of releases 1.0 and 1.1 behave
++alike. Releases 1.2 and 1.3 clear DROPS and LATE on a write, and a driver
++that needs the clear cannot tell from the registers alone whether it has
++one, since a probing write clears the counter and moves APPLIED.
  
  Reads of core registers come from shadows in the fabric domain, which the
  core refreshes continuously over the handshake. BEATS, DROPS, LATE and COEF
@@ -698,7 +698,7 @@ index 0000000..6735408
 +    ["M9", 608.580, 325.899],
 +]
 diff --git a/tb/README.rst b/tb/README.rst
-index 415ae03..3c5db0d 100644
+index 415ae03..660e543 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -82,18 +82,24 @@ core_reset    long reset in mid-traffic with a waiting write and accesses    186
@@ -717,7 +717,7 @@ index 415ae03..3c5db0d 100644
 -              beat of an adaptation result (both take effect), a DROPS
 -              clear cut by a core reset (ERROR) and clears in core reset
 -              (ERROR)
-+ahb           ID, unmapped and read-only accesses with no wait state, DROPS  4125    0.6        0.6
++ahb           ID, unmapped and read-only accesses with no wait state, DROPS  4125    0.7        0.6
 +              and LATE clears with wait states, wrong size and alignment
 +              (two-cycle ERROR), back-to-back transfers, IDLE and SEQ
 +              transfers, hready low from another slave; then DROPS and LATE
@@ -734,26 +734,49 @@ index 415ae03..3c5db0d 100644
 +              fab_clk edge after a fabric reset, in core reset behind
 +              core-register ERRORs and in the second ERROR cycle at the
 +              core release, and offsets 0x024 to 0xFFC one address bit from
-+              REVISION or ID (read 0, writes ignored)
++              a register (read 0, writes ignored)
  noise         full rate with strong coloured noise (about a quarter of the   3267    0.7        0.5
                symbols wrong), so that arithmetic and tie rules show in
                the decisions, and a COEF write midway
+@@ -224,9 +230,26 @@ W + 127 and beat W + 128 of the first adapted window W, so its APPLIED must be
+ W + 128 exactly. The model then expects the window's result in COEF and no
+ cancelled run.
+ 
++Each unmapped offset of the REVISION checks differs in one address bit from
++REVISION, ID or a core register (0x024, 0x028, 0x02C, 0x030, 0x034, 0x038,
++0x03C, 0x040, 0x060, 0x080, 0x0A0, 0x100, 0x120, 0x200, 0x220, 0x400, 0x420,
++0x800, 0x820), and 0xFE0 and 0xFFC lie at the top. Bits 2 to 4 and 6 to 11 are
++each set once on top of 0x020, and bits 6 to 11 on top of 0x000, so a decoder
++that ignores one address bit answers one of these reads, or the ID or REVISION
++read, with another register's value. Each offset is read on its own, then
++written with all ones back to back, after which CTRL, COEF, STEP and APPLIED
++must be unchanged. Release 1.3, where 0x020 reads 0, fails the run at its first
++REVISION read.
++
+ Known misses
+ ------------
+ 
++* The REVISION checks fail release 1.3 only on the value: its size and
++  alignment ERRORs and unmapped reads answer as the new checks expect. A run
++  stops after ten failures, so on release 1.3 the REVISION reads in the
++  resets are not reached. Decoders that ignore one address bit are tested by
++  the offsets above, but only the decode at 0x024 is planted as a fault of
++  the RTL.
+ * Outside the tie run, tied or unmerged final states rarely differ in their
+   decided symbols, so the readout's compare is seen almost only there.
+ * Accumulator saturation one step short of the limit, and the adaptation run
+@@ -311,6 +334,7 @@ drop counted in the cycle of its clear                ahb
+ late tail counted in the cycle of its clear           ahb
+ saturated DROPS not cleared                           saturation
+ BEATS writable, with wait states and APPLIED moving   ahb
++REVISION minor number 5 in place of 4                 ahb
+ write hold and core up back at three cycles           reset_pulses
+ ====================================================  ============
+ 
 diff --git a/tb/mlsd_tb.sv b/tb/mlsd_tb.sv
-index cb55476..f977696 100644
+index cb55476..22cf40a 100644
 --- a/tb/mlsd_tb.sv
 +++ b/tb/mlsd_tb.sv
-@@ -568,9 +568,9 @@ module mlsd_tb;
-       fail($sformatf("%s: 0x%03h size %0d gave resp %b after %0d wait states, expected the two-cycle ERROR", what, address, size, bus[0].resp, bus[0].waits));
-   endtask
- 
--  task automatic expect_quick(bit write, logic [11:0] address, logic [31:0] expected, string what);
-+  task automatic expect_quick(bit write, logic [11:0] address, logic [31:0] expected, string what, input bit aligned = 0);
-     bus = {transfer(write, address, junk.next())};
--    ahb_run();
-+    ahb_run(aligned);
-     if (bus[0].resp !== 1'b0 || bus[0].waits != 0 || (!write && bus[0].rdata !== expected))
-       fail($sformatf("%s: 0x%03h gave %h resp %b after %0d wait states, expected %h OKAY at once", what, address, bus[0].rdata, bus[0].resp, bus[0].waits, expected));
-   endtask
 @@ -1569,7 +1569,8 @@ module mlsd_tb;
  
      // fabric and unmapped registers answer at once
@@ -837,7 +860,7 @@ index cb55476..f977696 100644
 +    expect_model_read(REG_COEF, "COEF after REVISION writes");
 +    expect_model_read(REG_STEP, "STEP after REVISION writes");
 +
-+    // one address bit away from REVISION or ID, and the top of the map
++    // one address bit away from a register, and the top of the map
 +    unmapped = {12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h060, 12'h080, 12'h0A0,
 +                12'h100, 12'h120, 12'h200, 12'h220, 12'h400, 12'h420, 12'h800, 12'h820, 12'hFE0, 12'hFFC};
 +    foreach (unmapped[i])

@@ -1,0 +1,73 @@
+REVISION register in metal (runs B3, E4, S7)
+============================================
+
+Release 1.4 adds REVISION at 0x020, which reads 0x00000104 (major 1, minor
+4), so that a driver can tell the release apart (the interface description,
+Registers). It is the first change made from spare cells: release 1.3's
+changed top keeps every cell, fill included, in its place, and 11 of its
+spare cells are wired into the AHB slave's read path. The tile is release
+1.3's spared tile, unchanged.
+
+Bench (run B3)
+--------------
+
+The ahb run of the bench gained the REVISION cases (the testbench notes). On
+release 1.3's RTL, with the new bench, it fails at the first read of 0x020,
+where 1.3 answers as for an unmapped offset::
+
+    BENCH FAIL REVISION: 0x020 gave 00000000 resp 0 after 0 wait states, expected 00000104 OKAY at once (cycle 87, 110370)
+    ERROR: tb/mlsd_tb.sv:164: REVISION: 0x020 gave 00000000 resp 0 after 0 wait states, expected 00000104 OKAY at once
+    BENCH FAIL stopping after 10 failures
+
+On the change it passes, in 4,125 cycles (3,435 before) and 0.7 s. The
+core_reset and fabric_reset runs pass unchanged. The change's planted fault
+(REVISION decoded at 0x024) fails the ahb run at the same read, and so does
+a value with bit 0 set (0x00000105), planted by hand in a scratch copy.
+
+Gate-level change (run E4)
+--------------------------
+
+``eco/revision.tcl`` on release 1.3's changed routed top. Each tap, spare and
+gate is in the plan (the ECO notes, revision); the script found the same ones
+by query:
+
+===============================  ==========================================
+item                             figure
+===============================  ==========================================
+spare cells taken into use       11: 7 of spare_g14, 4 of spare_g15
+cells added, removed, resized    0, 0, 0, and 0 moved; fill untouched
+nets touched                     29: 11 new, 14 tapped, 2 D nets, 2 tie nets
+inputs that left the tie nets    26
+longest new wire to a tap        18.4 um (haddr[5]), none over the 80 um
+                                 reach, so no repeater
+new paths, setup at SS           +633.0 ps, hsize[1] to hrdata[8]
+new paths, hold at FF            +123.6 ps, haddr[4] to hrdata[2]
+worst setup, func SS             +156.6 ps before and after (the script's
+                                 own extraction)
+worst hold, func FF              +10.5 ps before and after
+slew, capacitance, fanout        0 violations
+===============================  ==========================================
+
+The detailed router found 16 violations in its first pass around the new
+wires (metal and cut spacing on M2 to V6), 2 in the next two, and none after
+the fourth. To clear them it moved 12 neighbours, so 41 nets differ from
+the start (a comparison of the two DEF files, and the sign-off's figure
+nets_rerouted in a partial run): the 29 touched and _0006_, _0022_, _0367_,
+_1797_, net10788, net10917, net11088, net11998, net14933, net14935, net6711
+and net6815. The goal is 45.
+
+What failed on the way: the first attempt stopped at the query, since it
+followed the hreadyout input of the transfer AND4 back through an input
+buffer to a port with no driver. The second stopped at the reach check, as
+haddr[4]'s true tree has ended at the south edge since release 1.2's change,
+128.5 um from the spare; the decode takes haddr[4] inverted from release
+1.2's inverter beside the slave instead. The third ran through.
+
+The first RTL of the change loaded REVISION in a branch of the read decode.
+The sign-off's equiv check then found 30 hrdata registers whose next state
+differs from the synthesized netlist, and the equivalence tool's job ended
+inconclusive (its budget spent, exit 2), which fails. With the registers free, a transfer to 0x020 in the wait state of a
+core-register read (hreadyout low, so never reached) replaces the shadow's
+value in that RTL, while the gates OR the constant into it. The RTL now ORs
+the REVISION read into the read data, as the gates do, which is the same
+function in every reachable state; both proofs pass on it.

@@ -135,10 +135,17 @@ Open:
   delays (design review, R6). The reset_pulses run uses one seed, one clock
   ratio and two phases of the fall, sweeps no COEF write or counter clear,
   and reports its two pulses in test mode without judging them.
-- The changed top's ECO rerouted 975 nets, most of them neighbours that the
-  router moved while it cleared the violations of the 68 tie nets in the
-  spine (run E3). The spare groups of the top take 4.35% of the top's own
-  cell area, since every grid cell that holds top cells gets a group.
+- Release 1.3's changed top missed its goal on nets_rerouted: the goal was
+  set at 184 before its run, the run rerouted 975 nets, and the goal was then
+  raised to 1,000, which release 1.3 keeps. The cause stands in that
+  release: the 68 tie nets have 38 pins each, and each group's cells are
+  spread over the fill of the dense spine, so the router moved hundreds of
+  neighbours while it cleared its own violations on them (run E3). A later
+  respin would place the groups before routing, each group's cells abutted
+  in one run of sites with a tie cell for every few cells, so that the tie
+  nets are short and routed with the design. The spare groups of the top
+  take 4.35% of the top's own cell area, since every grid cell that holds
+  top cells gets a group.
 - The bench does not see a clear lost to a fabric reset, or one acknowledged
   before a core reset's ERROR window opens, with its clocks (testbench
   notes, Known misses).
