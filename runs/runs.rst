@@ -322,3 +322,27 @@ and fill.
      - as S6
      - as S6
      - ``eco_reset_hold.rst``
+   * - B3
+     - mlsd
+     - a93bbc4
+     - ahb run of the bench with the REVISION cases: fails on release 1.3's RTL at the first read of 0x020, passes on the change in 4,125 cycles
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - not counted
+     - ``eco_revision.rst``
+   * - E4
+     - mlsd
+     - 1faf36f
+     - REVISION in metal on release 1.3's changed routed top: 11 spare cells taken into use, no cell added, removed, resized or moved, fill untouched, 29 nets routed again
+     - +156.6 (the stage's own timing); new paths +633.0
+     - 0
+     - +10.5 (FF); new paths +123.6
+     - incremental global route of the touched nets
+     - 16 router violations after the first pass, 0 after the fourth; 41 nets rerouted
+     - 20,099 and 1,077 unused spare
+     - not recorded
+     - ``eco_revision.rst``
