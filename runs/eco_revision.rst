@@ -71,3 +71,58 @@ core-register read (hreadyout low, so never reached) replaces the shadow's
 value in that RTL, while the gates OR the constant into it. The RTL now ORs
 the REVISION read into the read data, as the gates do, which is the same
 function in every reachable state; both proofs pass on it.
+
+Record (run S7)
+---------------
+
+S7 began as ``make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=14`` in the
+working build at commit a93bbc4. The spared tile passed and was recorded::
+
+    SIGNOFF PASS mlsd_tile_spares: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+with its goals as in release 1.3 (192 cells added, 0 removed, 0 moved, 46 nets
+rerouted) and every recorded figure equal to release 1.3's. The top's run was
+then killed by the kernel for want of memory, since a trial of the CI script
+ran on the same machine, and the make went on to the bump step, which gave
+release 1.1's listed VSS miss (2.3557%, 16.5 mV at u_tile_8). The own checks
+then showed that the gate-level stage was redone at every step: the script
+had copied release 1.3's scan chain file, which kept its date, so the group
+of outputs was never newer than its stamp. Commit 20287d1 writes the file
+anew. The stage, run again, gave a DEF of the same size and the same report.
+
+The top's sign-off was then run by itself, ``signoff run
+signoff/mlsd_revision.toml --record -j 14`` in the copy made from commit
+20287d1, in 73 minutes::
+
+    SIGNOFF PASS mlsd_revision: 31 passed; not applicable: antenna, rebuilt, record
+
+    frozen  ports, pins, pin_order, outline, placement, base_layers: 0 changes each
+    goals   cells_added 0 (at most 0); cells_removed 0 (at most 0); cells_resized 0
+            (at most 0); cells_moved 0 (at most 0); nets_rerouted 41 (at most 45)
+    faults  revision_decode: caught by bench:run/test=ahb: BENCH FAIL REVISION: 0x020
+            gave 00000000 resp 0 after 0 wait states, expected 00000104 OKAY at once
+            clear_decode: caught by bench:run/test=ahb; reset_hold: the command
+            exited with 2 and printed 'FAIL reset_pulses write CTRL'
+    levels  mlsd_tile: build/signoff/mlsd_tile_spares/report.json says PASS
+
+=============================  ===================  ===================
+figure                         tile / top R4        tile / top S7
+=============================  ===================  ===================
+setup slack, SS                +62.5 / +169.6 ps    +62.5 / +169.7 ps
+hold slack, FF                 +9.1 / +10.2 ps      +9.1 / +10.2 ps
+power, TT                      13.6997 / 240.05 mW  13.6997 / 240.05 mW
+cell area                      5,191.8 / 2,925.9    5,191.8 / 2,925.9 um2
+synthesized cells              32,863 / 8,937       32,863 / 8,989
+nets rerouted against start    46 / 975             46 / 41
+=============================  ===================  ===================
+
+Power is unchanged within the record's six digits, as the new gates switch
+only on REVISION reads. The top's cell area counts the spares, used or not,
+so it is unchanged too. The patched RTL synthesizes to 52 more cells than
+release 1.3's, the decode and the OR of the constant. The top's rows in
+runs/signoff.csv are this run's record, and the tile's rows are those of the
+tile's part of S7.
+
+The own checks ran after the top's sign-off, on the changed top and the
+spared tile (below). The release run from a clean clone, ``make release``,
+was not made in this session, so release 1.4 has no release commit yet.

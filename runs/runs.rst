@@ -346,3 +346,15 @@ and fill.
      - 20,099 and 1,077 unused spare
      - not recorded
      - ``eco_revision.rst``
+   * - S7
+     - both
+     - a93bbc4, 20287d1
+     - record of release 1.4: the spared tile SIGNOFF PASS at a93bbc4 in make signoff, whose top run was killed for want of memory; the changed top SIGNOFF PASS by itself at 20287d1, recorded; bump step open on VSS as listed; own checks after it
+     - tile +62.5, top +169.7
+     - 0
+     - tile +9.1, top +10.2 (FF)
+     - as E2 and E4
+     - 0 router violations; drc passed at both levels; 46 and 41 nets rerouted, 0 cells added or moved
+     - tile 32,863 synthesized; top 8,989 synthesized
+     - tile 5,191.8; top 2,925.9 with the spares
+     - ``eco_revision.rst``

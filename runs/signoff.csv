@@ -37,6 +37,44 @@ mlsd_counter_clear,setup_slack_ns,0.169608
 mlsd_counter_clear,synth_cells,8934
 mlsd_counter_clear,timed_endpoints,24101
 mlsd_counter_clear,wire_length_um,1.15704e+06
+mlsd_reset_hold,bench_dropped_windows,0
+mlsd_reset_hold,bench_latency_cycles,75
+mlsd_reset_hold,bench_latency_spread_cycles,0
+mlsd_reset_hold,bench_symbols_per_cycle,39.3846
+mlsd_reset_hold,bench_window_symbols,40
+mlsd_reset_hold,cell_area_um2,2925.9
+mlsd_reset_hold,core_area_um2,134825
+mlsd_reset_hold,die_area_um2,216962
+mlsd_reset_hold,excepted_endpoints,788
+mlsd_reset_hold,exceptions,14
+mlsd_reset_hold,hold_slack_ns,0.010234
+mlsd_reset_hold,latency_beyond_window,35
+mlsd_reset_hold,max_delays_ns,1.25
+mlsd_reset_hold,period_ns,1.25
+mlsd_reset_hold,power_mw,240.046
+mlsd_reset_hold,setup_slack_ns,0.169643
+mlsd_reset_hold,synth_cells,8937
+mlsd_reset_hold,timed_endpoints,24137
+mlsd_reset_hold,wire_length_um,1.15778e+06
+mlsd_revision,bench_dropped_windows,0
+mlsd_revision,bench_latency_cycles,75
+mlsd_revision,bench_latency_spread_cycles,0
+mlsd_revision,bench_symbols_per_cycle,39.3846
+mlsd_revision,bench_window_symbols,40
+mlsd_revision,cell_area_um2,2925.9
+mlsd_revision,core_area_um2,134825
+mlsd_revision,die_area_um2,216962
+mlsd_revision,excepted_endpoints,788
+mlsd_revision,exceptions,14
+mlsd_revision,hold_slack_ns,0.010234
+mlsd_revision,latency_beyond_window,35
+mlsd_revision,max_delays_ns,1.25
+mlsd_revision,period_ns,1.25
+mlsd_revision,power_mw,240.046
+mlsd_revision,setup_slack_ns,0.169693
+mlsd_revision,synth_cells,8989
+mlsd_revision,timed_endpoints,24137
+mlsd_revision,wire_length_um,1.15817e+06
 mlsd_tile,bench_dropped_windows,0
 mlsd_tile,bench_latency_cycles,75
 mlsd_tile,bench_latency_spread_cycles,0
@@ -71,22 +109,3 @@ mlsd_tile_spares,setup_slack_ns,0.062452
 mlsd_tile_spares,synth_cells,32863
 mlsd_tile_spares,timed_endpoints,26398
 mlsd_tile_spares,wire_length_um,184916
-mlsd_reset_hold,bench_dropped_windows,0
-mlsd_reset_hold,bench_latency_cycles,75
-mlsd_reset_hold,bench_latency_spread_cycles,0
-mlsd_reset_hold,bench_symbols_per_cycle,39.3846
-mlsd_reset_hold,bench_window_symbols,40
-mlsd_reset_hold,cell_area_um2,2925.9
-mlsd_reset_hold,core_area_um2,134825
-mlsd_reset_hold,die_area_um2,216962
-mlsd_reset_hold,excepted_endpoints,788
-mlsd_reset_hold,exceptions,14
-mlsd_reset_hold,hold_slack_ns,0.010234
-mlsd_reset_hold,latency_beyond_window,35
-mlsd_reset_hold,max_delays_ns,1.25
-mlsd_reset_hold,period_ns,1.25
-mlsd_reset_hold,power_mw,240.046
-mlsd_reset_hold,setup_slack_ns,0.169643
-mlsd_reset_hold,synth_cells,8937
-mlsd_reset_hold,timed_endpoints,24137
-mlsd_reset_hold,wire_length_um,1.15778e+06

@@ -12,8 +12,8 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.3 is commit d1f238f, and later commits change records, documents
-and CI only. A core-register write that is in the
+Release 1.3 is commit d1f238f; the commits after it add release 1.4, below,
+and `make signoff ECO=reset_hold` still builds release 1.3. A core-register write that is in the
 handshake when a core reset begins is never applied after that reset, for a
 reset of any length: the core takes no write for eleven core cycles after
 its internal reset is released, and then none until the fabric's request has
@@ -36,6 +36,26 @@ with the release bars for the spared tile and for the changed top, and every
 check of the project's own passed; the bump step stays open on VSS as listed
 in signoff/pending. The figures below come from run R4, which matched the
 record of run S6; both are in runs/.
+
+Release 1.4 adds REVISION at 0x020, a read-only constant of the fabric
+domain that reads 0x00000104 (major 1, minor 4) and answers at once, also in
+a core reset, so that a driver can tell the release; releases 1.0 to 1.3
+read 0 there (doc/interface.rst, Registers). It is the first metal-only
+change: eco/revision.tcl takes 11 spare cells of release 1.3's changed top
+into use for the read decode and an OR2 at the D pin of each hrdata bit that
+reads 1, and adds, removes, resizes and moves no cell, fill included, so the
+base layers are release 1.3's. The tile is release 1.3's spared tile. The
+RTL, document, bench and configuration changes are eco/revision.patch,
+applied after the two earlier patches, and `make signoff`, `make views` and
+`make release` now build release 1.4 (`make signoff ECO=reset_hold` still
+gives release 1.3). Run S7 signed off the spared tile and the
+changed top at commit 20287d1 with SIGNOFF PASS each and wrote their record:
+the frozen check kept ports, pins, pin order, outline, placement and base
+layers with 0 changes, and the goals held (0 cells added, removed, resized
+and moved, 41 nets rerouted against at most 45). The release run from a clean
+clone has not been made, so release 1.4 has no release commit yet; the
+targets below stay those of release 1.3's run R4, with the change's own rows
+from S7 (runs/eco_revision.rst).
 
 ## Targets
 
@@ -63,8 +83,20 @@ record of run S6; both are in runs/.
 | latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R4 |
 | change, cells added, removed and moved, nets rerouted | the goals: tile 192, 0, 0, 60; top 1,107, 0, 0, 1,000 at most | tile 192, 0, 0, 46; top 1,107, 0, 0, 975 | R4 |
 | sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS with the release bars | R4 |
+| release 1.4, cells added, removed, resized and moved, nets rerouted | the goals: 0, 0, 0, 0, 45 at most, base layers kept | 0, 0, 0, 0, 41; base layers 0 changes | S7 |
+| release 1.4, setup and hold | no negative slack | top +169.7 ps at SS, +10.2 ps at FF; new paths +633.0 and +123.6 ps | S7, E4 |
+| release 1.4, sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS, recorded; not yet with the release bars | S7 |
 
 ## Closed and open
+
+Closed in release 1.4 (not yet released):
+
+- REVISION at 0x020 tells a driver the release, made in metal alone from 11
+  spare cells (runs B3, E4 and S7). A fresh review of the change found no
+  fault of the function and five in the documents, fixed there (design
+  review, Review of the REVISION register).
+- The CI script no longer names the flow's programs; their list is in
+  tools/.
 
 Closed in release 1.3:
 
@@ -126,6 +158,13 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
+- Release 1.4's release run, `make release` from a clean clone at one
+  commit, has not been made; only the record run S7 has, and in two parts,
+  as its first top run was killed for want of memory (runs/eco_revision.rst).
+- The REVISION decode takes its gates from the two groups by one centre, so
+  its chain crosses between them four times, and one NOR2xp33 drives about
+  30 um at 293 ps of slew (design review, V12). The bench's REVISION checks
+  tell release 1.3 apart only by the value (testbench notes, Known misses).
 - The own check of the reset-pulse run makes the change's copy again, which
   empties the copy's runs/signoff.csv that a recording run has just written:
   a record's rows are taken from the copy before the own checks run, or from
@@ -210,6 +249,7 @@ files into build/.
 | `signoff run signoff/mlsd.toml` | the release's top signed off by itself |
 | `make pictures` | the layout pictures in doc/images, the top as changed |
 | `make eco-copy ECO=NAME` | the patches up to a change applied to a copy beside the checkout (eco/) |
+| `make signoff ECO=reset_hold` | release 1.3's sign-off, the write hold on the spared tile |
 | `make signoff ECO=counter_clear` | release 1.2's sign-off, the changed top on release 1.0's tile |
 
 ## Test
