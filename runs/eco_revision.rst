@@ -124,5 +124,13 @@ runs/signoff.csv are this run's record, and the tile's rows are those of the
 tile's part of S7.
 
 The own checks ran after the top's sign-off, on the changed top and the
-spared tile (below). The release run from a clean clone, ``make release``,
+spared tile, and all passed: floorplan 11 and 26, with the 11 used spares
+named and counted as cells (1,077 unused spare cells and 136 unused spare
+flops apart in the top); routed top 3; views 289, with the view check's two
+planted faults refused; scan shift 37 chains; four-state 14; flat timing 4
+sessions; level figures 7 (tile power 13.6997 mW as recorded, static drop
+0.71% + 0.86% = 1.57%); the equivalence tool's proof of the changed top
+against the patched RTL (EQUIVALENT, kept from its run on the same netlist,
+whose content stamp was unchanged) and of the spared tile; the
+saturated-counter run and the reset-pulse run in the copy. The release run from a clean clone, ``make release``,
 was not made in this session, so release 1.4 has no release commit yet.
