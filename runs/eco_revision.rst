@@ -1,5 +1,5 @@
-REVISION register in metal (runs B3, E4, S7)
-============================================
+REVISION register in metal (runs B3, E4, S7, R5)
+================================================
 
 Release 1.4 adds REVISION at 0x020, which reads 0x00000104 (major 1, minor
 4), so that a driver can tell the release apart (the interface description,
@@ -132,5 +132,71 @@ sessions; level figures 7 (tile power 13.6997 mW as recorded, static drop
 0.71% + 0.86% = 1.57%); the equivalence tool's proof of the changed top
 against the patched RTL (EQUIVALENT, kept from its run on the same netlist,
 whose content stamp was unchanged) and of the spared tile; the
-saturated-counter run and the reset-pulse run in the copy. The release run from a clean clone, ``make release``,
-was not made in this session, so release 1.4 has no release commit yet.
+saturated-counter run and the reset-pulse run in the copy. The release run
+from a clean clone is R5, below.
+
+Release run (run R5)
+--------------------
+
+R5 ran ``make release SIGNOFF_CORES=14`` at commit e090fa9 in a fresh clone
+beside the locked limits, build/ linked to an empty folder, as one
+uninterrupted run with nothing else running on the machine. It took 135
+minutes (build of both levels and the three changes 12, tile sign-off 20, top
+sign-off 69, bump step 24, own checks 10) and ended with exit 0; the build
+folder held 23 GB at its end. Its verdicts::
+
+    SIGNOFF PASS mlsd_tile_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mlsd_revision: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PARTIAL mlsd_revision_bumps124 (not signed off): 1 passed; open: ir
+        fail drop/VSS: 2.3557 % (at most 2), 16.5 mV at u_tile_8 (41.472, 63.912)
+
+Both levels passed with the release bars, and the record check found each
+figure as recorded in S7 (19 of 19 for the tile, 21 of 21 for the top). The
+bump step's miss is the one listed in signoff/pending; VDD passed. Excerpts of
+the checks that judge the change::
+
+    top   frozen  ports, pins, pin_order, outline, placement, base_layers: 0 changes each
+    top   goals   cells_added 0 (at most 0); cells_removed 0 (at most 0);
+                  cells_resized 0 (at most 0); cells_moved 0 (at most 0);
+                  nets_rerouted 41 (at most 45)
+    top   faults  revision_decode: caught by bench:run/test=ahb: BENCH FAIL REVISION:
+                  0x020 gave 00000000 resp 0 after 0 wait states, expected 00000104
+                  OKAY at once; clear_decode: caught by bench:run/test=ahb;
+                  reset_hold: the command exited with 2 and printed
+                  'FAIL reset_pulses write CTRL'
+    top   levels  mlsd_tile: build/signoff/mlsd_tile_spares/report.json says PASS
+    tile  frozen  ports, pins, pin_order, outline, placement: 0 changes each
+    tile  goals   die_area_um2 8308.5 (at most 8309); cells_added 192 (at most 192);
+                  cells_removed 0 (at most 0); cells_moved 0 (at most 0);
+                  nets_rerouted 46 (at most 60)
+
+=============================  ===================  ===================
+figure                         tile / top S7        tile / top R5
+=============================  ===================  ===================
+setup slack, SS                +62.5 / +169.7 ps    +62.5 / +169.7 ps
+hold slack, FF                 +9.1 / +10.2 ps      +9.1 / +10.2 ps
+power, TT                      13.6997 / 240.05 mW  13.7 / 240.05 mW
+cell area                      5,191.8 / 2,925.9    5,191.8 / 2,925.9 um2
+synthesized cells              32,863 / 8,989       32,863 / 8,989
+nets rerouted against start    46 / 41              46 / 41
+mutants killed, top            not read             28 of 30, 15 of 20
+=============================  ===================  ===================
+
+The top's mutant figures are from R5's report (93.3% and 75.0%); its seven
+survivors and the tile's one (control 101) are those listed in the testbench
+notes, Mutants. The tile's power is shown as the sign-off
+summary rounds it; the level figures read 13.6997 mW from the record.
+
+The own checks ran after the sign-off in the same run, on the changed top and
+the spared tile, and all passed: floorplan 11 and 26, with the 11 used spares
+named and counted as cells (20,099 top cells, 1,077 unused spare cells and
+136 unused spare flops apart); routed top 3; views 289, with the view check's
+two planted faults (a moved pin, a setup arc 20 ps later) refused; scan shift
+37 chains; four-state 14; flat timing 4 sessions (func at SS: setup +50.2 ps,
+hold +31.6 ps; func at FF: hold +10.0 ps); level figures 7 (tile power
+13.6997 mW in the top's configuration as in the record, static drop 0.71% +
+0.86% = 1.57%); the equivalence tool's proofs of the changed top against the
+patched RTL and of the spared tile against the tile's RTL, both EQUIVALENT;
+the saturated-counter run; the reset-pulse run, 752 of 752 cases. The layout
+pictures of both levels that the run made are byte for byte those in
+doc/images.

@@ -358,3 +358,15 @@ and fill.
      - tile 32,863 synthesized; top 8,989 synthesized
      - tile 5,191.8; top 2,925.9 with the spares
      - ``eco_revision.rst``
+   * - R5
+     - both
+     - e090fa9
+     - release run of release 1.4, make release from a clean clone beside the locked limits, one uninterrupted run of 135 minutes: spared tile and changed top SIGNOFF PASS with the release bars, base layers kept, 41 nets rerouted against at most 45; bump step open on VSS as listed; every own check passing
+     - tile +62.5, top +169.7, flat passed
+     - 0
+     - tile +9.1, top +10.2 (FF)
+     - as E2 and E4
+     - 0 router violations; drc passed at both levels; 46 and 41 nets rerouted, 0 cells added or moved
+     - tile 32,863 synthesized; top 8,989 synthesized, 20,099 placed with 11 spares in use and 1,077 unused
+     - tile 5,191.8; top 2,925.9 with the spares
+     - ``eco_revision.rst``

@@ -12,8 +12,30 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.3 is commit d1f238f; the commits after it add release 1.4, below,
-and `make signoff ECO=reset_hold` still builds release 1.3. A core-register write that is in the
+Release 1.4 is commit e090fa9; the commits after it change only the run
+records and this file. It adds REVISION at 0x020, a read-only constant of the fabric
+domain that reads 0x00000104 (major 1, minor 4) and answers at once, also in
+a core reset, so that a driver can tell the release; releases 1.0 to 1.3
+read 0 there (doc/interface.rst, Registers). It is the first metal-only
+change: eco/revision.tcl takes 11 spare cells of release 1.3's changed top
+into use for the read decode and an OR2 at the D pin of each hrdata bit that
+reads 1, and adds, removes, resizes and moves no cell, fill included, so the
+base layers are release 1.3's. The tile is release 1.3's spared tile. The
+RTL, document, bench and configuration changes are eco/revision.patch,
+applied after the two earlier patches, and `make signoff`, `make views` and
+`make release` build release 1.4 (`make signoff ECO=reset_hold` still
+gives release 1.3). Run S7 recorded the change. The release run, `make
+release` from a clean clone of e090fa9 as one uninterrupted run of 135
+minutes (run R5), gave SIGNOFF PASS with the release bars for the spared
+tile and for the changed top: the frozen check kept ports, pins, pin order,
+outline, placement and base layers with 0 changes, the goals held (0 cells
+added, removed, resized and moved, 41 nets rerouted against at most 45), and
+every check of the project's own passed; the bump step stays open on VSS as
+listed in signoff/pending. The figures below come from run R5, which matched
+the record of run S7 (runs/eco_revision.rst).
+
+Release 1.3 is commit d1f238f, and `make signoff ECO=reset_hold` still
+builds it. A core-register write that is in the
 handshake when a core reset begins is never applied after that reset, for a
 reset of any length: the core takes no write for eleven core cycles after
 its internal reset is released, and then none until the fabric's request has
@@ -34,65 +56,44 @@ signs off release 1.2. The release run, `make release` from a clean clone of
 d1f238f as one uninterrupted run of 118 minutes (run R4), gave SIGNOFF PASS
 with the release bars for the spared tile and for the changed top, and every
 check of the project's own passed; the bump step stays open on VSS as listed
-in signoff/pending. The figures below come from run R4, which matched the
-record of run S6; both are in runs/.
-
-Release 1.4 adds REVISION at 0x020, a read-only constant of the fabric
-domain that reads 0x00000104 (major 1, minor 4) and answers at once, also in
-a core reset, so that a driver can tell the release; releases 1.0 to 1.3
-read 0 there (doc/interface.rst, Registers). It is the first metal-only
-change: eco/revision.tcl takes 11 spare cells of release 1.3's changed top
-into use for the read decode and an OR2 at the D pin of each hrdata bit that
-reads 1, and adds, removes, resizes and moves no cell, fill included, so the
-base layers are release 1.3's. The tile is release 1.3's spared tile. The
-RTL, document, bench and configuration changes are eco/revision.patch,
-applied after the two earlier patches, and `make signoff`, `make views` and
-`make release` now build release 1.4 (`make signoff ECO=reset_hold` still
-gives release 1.3). Run S7 signed off the spared tile and the
-changed top at commit 20287d1 with SIGNOFF PASS each and wrote their record:
-the frozen check kept ports, pins, pin order, outline, placement and base
-layers with 0 changes, and the goals held (0 cells added, removed, resized
-and moved, 41 nets rerouted against at most 45). The release run from a clean
-clone has not been made, so release 1.4 has no release commit yet; the
-targets below stay those of release 1.3's run R4, with the change's own rows
-from S7 (runs/eco_revision.rst).
+in signoff/pending. Run R4 matched the record of run S6;
+both are in runs/.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.6 ps worst setup slack | R4 |
-| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R4 |
-| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass | R4 |
-| tile size, synthesized | about 33,000 cells | 32,863 | R4 |
-| top size, own logic, synthesized | about 9,000 cells | 8,937 (the patched RTL) | R4 |
-| total size, placed, taps and fill left out | about 628,000 cells | 626,792 (16 tiles of 37,919 and 20,088 in the top), and 4,160 spare cells | R4 |
-| spare cells | none specified | tile 192 (0.42% of its cell area), top 1,088 (4.35%), within 30 and 80 um of every cell | E2, E3 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R4 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R4 |
-| tile utilization at the floorplan | 58% | 57.9% | R4 |
-| channels between tiles | at most 12 um | 10.368 um | R4 |
-| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | R4 |
-| SLVT share | at most 25% a level | 0% at both levels | R4 |
-| static IR drop, tile | 1% | 0.71% | R4 |
-| static IR drop, top, every M9 strap fed | 2% | VSS 0.86% | R4 |
-| static IR drop, top, bumps at 124.416 um | 2% | VSS 2.36%, missed, listed in signoff/pending | R4 |
-| static IR drop, both levels | 3% | 1.57% | R4 |
-| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R4 |
-| dropped windows in the sustained run | 0 | 0 | R4 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R4 |
-| change, cells added, removed and moved, nets rerouted | the goals: tile 192, 0, 0, 60; top 1,107, 0, 0, 1,000 at most | tile 192, 0, 0, 46; top 1,107, 0, 0, 975 | R4 |
-| sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS with the release bars | R4 |
-| release 1.4, cells added, removed, resized and moved, nets rerouted | the goals: 0, 0, 0, 0, 45 at most, base layers kept | 0, 0, 0, 0, 41; base layers 0 changes | S7 |
-| release 1.4, setup and hold | no negative slack | top +169.7 ps at SS, +10.2 ps at FF; new paths +633.0 and +123.6 ps | S7, E4 |
-| release 1.4, sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS, recorded; not yet with the release bars | S7 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.7 ps worst setup slack | R5 |
+| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R5 |
+| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass | R5 |
+| tile size, synthesized | about 33,000 cells | 32,863 | R5 |
+| top size, own logic, synthesized | about 9,000 cells | 8,989 (the patched RTL) | R5 |
+| total size, placed, taps and fill left out | about 628,000 cells | 626,803 (16 tiles of 37,919 and 20,099 in the top, 11 of them spares in use), and 4,149 unused spare cells | R5 |
+| spare cells | none specified | tile 192 (0.42% of its cell area), top 1,088 (4.35%), within 30 and 80 um of every cell; 11 of the top's in use since release 1.4 | E2, E3, R5 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R5 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R5 |
+| tile utilization at the floorplan | 58% | 57.9% | R5 |
+| channels between tiles | at most 12 um | 10.368 um | R5 |
+| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | R5 |
+| SLVT share | at most 25% a level | 0% at both levels | R5 |
+| static IR drop, tile | 1% | 0.71% | R5 |
+| static IR drop, top, every M9 strap fed | 2% | VSS 0.86% | R5 |
+| static IR drop, top, bumps at 124.416 um | 2% | VSS 2.36%, missed, listed in signoff/pending | R5 |
+| static IR drop, both levels | 3% | 1.57% | R5 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R5 |
+| dropped windows in the sustained run | 0 | 0 | R5 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R5 |
+| release 1.3's change, cells added, removed and moved, nets rerouted | the goals: tile 192, 0, 0, 60; top 1,107, 0, 0, 1,000 at most | tile 192, 0, 0, 46 (R5); top 1,107, 0, 0, 975 (R4) | R4, R5 |
+| release 1.4's change, cells added, removed, resized and moved, nets rerouted | the goals: 0, 0, 0, 0, 45 at most, base layers kept | 0, 0, 0, 0, 41; base layers 0 changes | R5 |
+| release 1.4's new paths, setup and hold | no negative slack | +633.0 ps at SS, +123.6 ps at FF | E4 |
+| sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS with the release bars | R5 |
 
 ## Closed and open
 
-Closed in release 1.4 (not yet released):
+Closed in release 1.4:
 
 - REVISION at 0x020 tells a driver the release, made in metal alone from 11
-  spare cells (runs B3, E4 and S7). A fresh review of the change found no
+  spare cells (runs B3, E4, S7 and R5). A fresh review of the change found no
   fault of the function and five in the documents, fixed there (design
   review, Review of the REVISION register).
 - The CI script no longer names the flow's programs; their list is in
@@ -158,9 +159,6 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- Release 1.4's release run, `make release` from a clean clone at one
-  commit, has not been made; only the record run S7 has, and in two parts,
-  as its first top run was killed for want of memory (runs/eco_revision.rst).
 - The REVISION decode takes its gates from the two groups by one centre, so
   its chain crosses between them four times, and one NOR2xp33 drives about
   30 um at 293 ps of slew (design review, V12). The bench's REVISION checks
