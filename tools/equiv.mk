@@ -43,81 +43,88 @@ $(TILE_EQUIV)/pass: $(TILE_EQUIV)/job.yaml $(TILE_EQUIV)/in/ref.v $(TILE_EQUIV)/
 	@grep -h 'Verdict' $(TILE_EQUIV)/check.log
 	@touch $@
 
-# changed top after an ECO against the patched RTL, with the tiles compared at their pins
-# the Makefile sets ECO and ECO_TOP only after this file is read, to these same values
-ECO ?= revision
-ECO_TOP ?= $(BUILD)/eco/$(ECO)/mlsd
-ECO_NETLIST ?= $(ECO_TOP)/final.v
-ECO_EQUIV ?= $(ECO_TOP)/equiv
-
-.PHONY: equiv-eco
-equiv-eco: $(ECO_EQUIV)/pass
-
-# the inputs are summed in the recipe rather than listed as prerequisites, because the patched
-# copy's file list is known only once the whole Makefile is read and the check must not remake the routed top
+# a routed top against its RTL, with the tiles compared at their pins: $(1) the folder, $(2) the
+# variable that lists the RTL, $(3) the netlist. The inputs are summed in the recipe rather than
+# listed as prerequisites, because a patched copy's file list is known only once the whole Makefile
+# is read and the check must not remake the routed top.
 define stamp_files
 @mkdir -p $(@D)
 @sha256sum $(1) > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(ECO_EQUIV)/ref.sum: tools/equiv.mk $(LIBS) FORCE
-	$(call stamp_files,$(ECO_RTL) $(filter-out FORCE,$^))
+define top_equiv
+$(1)/ref.sum: tools/equiv.mk $$(LIBS) FORCE
+	$$(call stamp_files,$$($(2)) $$(filter-out FORCE,$$^))
 
-$(ECO_EQUIV)/in/ref.v: $(ECO_EQUIV)/ref.sum
-	@mkdir -p $(@D)
-	$(SYNTH) ref --top mlsd --blackbox mlsd_tile $(addprefix --lib ,$(LIBS)) --remove-port scan_out --threads $(SYNTH_THREADS) \
-	    --findings $(ECO_EQUIV)/ref_findings.txt -o $@ $(ECO_RTL) > $(ECO_EQUIV)/ref.log 2>&1 || (rm -f $@; tail -20 $(ECO_EQUIV)/ref.log; exit 1)
+$(1)/in/ref.v: $(1)/ref.sum
+	@mkdir -p $$(@D)
+	$$(SYNTH) ref --top mlsd --blackbox mlsd_tile $$(addprefix --lib ,$$(LIBS)) --remove-port scan_out --threads $$(SYNTH_THREADS) \
+	    --findings $(1)/ref_findings.txt -o $$@ $$($(2)) > $(1)/ref.log 2>&1 || (rm -f $$@; tail -20 $(1)/ref.log; exit 1)
 
 # the sum names the netlist, so another netlist path remakes the copy
-$(ECO_EQUIV)/net.sum: tools/remove_outputs.py FORCE
-	$(call stamp_files,$(ECO_NETLIST) $(filter-out FORCE,$^))
+$(1)/net.sum: tools/remove_outputs.py FORCE
+	$$(call stamp_files,$(3) $$(filter-out FORCE,$$^))
 
-$(ECO_EQUIV)/in/net.v: $(ECO_EQUIV)/net.sum
-	@mkdir -p $(@D)
-	python3 tools/remove_outputs.py scan_out < $(ECO_NETLIST) > $@.new
-	mv $@.new $@
+$(1)/in/net.v: $(1)/net.sum
+	@mkdir -p $$(@D)
+	python3 tools/remove_outputs.py scan_out < $(3) > $$@.new
+	mv $$@.new $$@
 
-$(ECO_EQUIV)/job.yaml: tools/equiv_eco.yaml $(LIBS)
-	@mkdir -p $(@D)
-	sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" $< > $@
+$(1)/job.yaml: tools/equiv_top.yaml $$(LIBS)
+	@mkdir -p $$(@D)
+	sed "s|@LIBERTY@|$$(EQUIV_LIBERTY)|" $$< > $$@
 
-$(ECO_EQUIV)/pass: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/in/ref.v $(ECO_EQUIV)/in/net.v
-	@rm -f $@
-	cd $$(realpath $(ECO_EQUIV)) && $(EQUIV_RUN) job.yaml > check.log 2>&1 || \
-	    (status=$$?; tail -20 check.log; echo "equivalence: eqcheck ended with exit $$status, only 0 passes"; exit 1)
-	@grep -h 'Verdict' $(ECO_EQUIV)/check.log
-	@touch $@
+$(1)/pass: $(1)/job.yaml $(1)/in/ref.v $(1)/in/net.v
+	@rm -f $$@
+	cd $$$$(realpath $(1)) && $$(EQUIV_RUN) job.yaml > check.log 2>&1 || \
+	    (status=$$$$?; tail -20 check.log; echo "equivalence: eqcheck ended with exit $$$$status, only 0 passes"; exit 1)
+	@grep -h 'Verdict' $(1)/check.log
+	@touch $$@
+endef
 
-# the spared tile against the tile's RTL, with the same reference and inner stages as the placed
-# tile's check; the spares are new cells whose outputs nothing reads
-# the Makefile sets SPARE_TILE only after this file is read, to this same value
-SPARE_TILE ?= $(BUILD)/eco/reset_hold/mlsd_tile
-SPARE_EQUIV = $(SPARE_TILE)/equiv
-.PHONY: equiv-spare-tile
-equiv-spare-tile: $(SPARE_EQUIV)/pass
+# the routed top against the RTL; the Makefile sets TOP only after this file is read, to this value
+EQUIV_TOP_NETLIST ?= $(BUILD)/mlsd/final.v
+EQUIV_TOP = $(BUILD)/mlsd/equiv
+.PHONY: equiv-top
+equiv-top: $(EQUIV_TOP)/pass
+$(eval $(call top_equiv,$(EQUIV_TOP),TOP_RTL,$(EQUIV_TOP_NETLIST)))
 
-$(SPARE_EQUIV)/in/net.v: $(SPARE_TILE)/final.v tools/remove_outputs.py
+# a changed top after an ECO against the patched RTL of ECO_RTL
+ECO_NETLIST ?= $(BUILD)/eco/$(ECO)/mlsd/final.v
+ECO_EQUIV = $(BUILD)/eco/$(ECO)/mlsd/equiv
+.PHONY: equiv-eco
+equiv-eco: $(ECO_EQUIV)/pass
+$(eval $(call top_equiv,$(ECO_EQUIV),ECO_RTL,$(ECO_NETLIST)))
+
+# the routed tile against the tile's RTL, with the same reference and inner stages as the placed
+# tile's check; spare cells are new cells whose outputs nothing reads
+FINAL_TILE_NETLIST ?= $(TILE)/final.v
+FINAL_TILE_EQUIV = $(TILE)/equiv_final
+.PHONY: equiv-final-tile
+equiv-final-tile: $(FINAL_TILE_EQUIV)/pass
+
+$(FINAL_TILE_EQUIV)/in/net.v: $(FINAL_TILE_NETLIST) tools/remove_outputs.py
 	@mkdir -p $(@D)
 	python3 tools/remove_outputs.py scan_out < $< > $@
 
-$(SPARE_EQUIV)/in/ref.v: $(TILE_EQUIV)/in/ref.v
+$(FINAL_TILE_EQUIV)/in/ref.v: $(TILE_EQUIV)/in/ref.v
 	@mkdir -p $(@D)
 	cp $< $@
 	cp $<.boxes $@.boxes
 
-$(SPARE_EQUIV)/in/stages/ladder.txt: $(TILE_EQUIV)/in/stages/ladder.txt
-	@rm -rf $(SPARE_EQUIV)/in/stages
-	@mkdir -p $(SPARE_EQUIV)/in
-	cp -r $(TILE_EQUIV)/in/stages $(SPARE_EQUIV)/in/stages
+$(FINAL_TILE_EQUIV)/in/stages/ladder.txt: $(TILE_EQUIV)/in/stages/ladder.txt
+	@rm -rf $(FINAL_TILE_EQUIV)/in/stages
+	@mkdir -p $(FINAL_TILE_EQUIV)/in
+	cp -r $(TILE_EQUIV)/in/stages $(FINAL_TILE_EQUIV)/in/stages
 
-$(SPARE_EQUIV)/job.yaml: tools/equiv_spare_tile.yaml $(LIBS)
+$(FINAL_TILE_EQUIV)/job.yaml: tools/equiv_final_tile.yaml $(LIBS)
 	@mkdir -p $(@D)
 	sed "s|@LIBERTY@|$(EQUIV_LIBERTY)|" $< > $@
 
-$(SPARE_EQUIV)/pass: $(SPARE_EQUIV)/job.yaml $(SPARE_EQUIV)/in/ref.v $(SPARE_EQUIV)/in/net.v $(SPARE_EQUIV)/in/stages/ladder.txt
+$(FINAL_TILE_EQUIV)/pass: $(FINAL_TILE_EQUIV)/job.yaml $(FINAL_TILE_EQUIV)/in/ref.v $(FINAL_TILE_EQUIV)/in/net.v $(FINAL_TILE_EQUIV)/in/stages/ladder.txt
 	@rm -f $@
-	cd $$(realpath $(SPARE_EQUIV)) && $(EQUIV_RUN) job.yaml > check.log 2>&1 || \
+	cd $$(realpath $(FINAL_TILE_EQUIV)) && $(EQUIV_RUN) job.yaml > check.log 2>&1 || \
 	    (status=$$?; tail -20 check.log; echo "equivalence: eqcheck ended with exit $$status, only 0 passes"; exit 1)
-	@grep -h 'Verdict' $(SPARE_EQUIV)/check.log
+	@grep -h 'Verdict' $(FINAL_TILE_EQUIV)/check.log
 	@touch $@
