@@ -3,6 +3,8 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 BUILD = build
+# a change after the release, eco/NAME.patch and eco/NAME.tcl; none by default
+ECO ?=
 LIB_DIR = $(BUILD)/lib/asap7
 
 .DEFAULT_GOAL := all
@@ -83,7 +85,7 @@ include tools/equiv.mk
 # the change's copy and run in turn; a step whose status is missing counts as failed.
 .PHONY: ci bench-top bench-tile
 CI_BESIDE = bench-top
-CI_STEPS = bench-tile eco-bench eco-saturation eco-resets place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_STEPS = bench-tile saturation bench-resets place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 CI_LOGS = $(BUILD)/ci
@@ -321,197 +323,142 @@ level-figures: $(call TILE_CORNER_LIBS,SS)
 
 # layout pictures kept in the documents, copied from the build
 .PHONY: pictures
-pictures: $(TILE)/place.png $(TOP)/place.png $(ECO_TOP)/final.png
-	$(MAKE) --no-print-directory $(ECO_TILE)/final.png
+pictures: $(TILE)/place.png $(TILE)/final.png $(TOP)/place.png $(TOP)/final.png
 	@mkdir -p doc/images
 	cp $(TILE)/place.png doc/images/mlsd_tile_place.png
-	cp $(ECO_TILE)/final.png doc/images/mlsd_tile_final.png
+	cp $(TILE)/final.png doc/images/mlsd_tile_final.png
 	cp $(TOP)/place.png doc/images/mlsd_place.png
-	cp $(ECO_TOP)/final.png doc/images/mlsd_final.png
+	cp $(TOP)/final.png doc/images/mlsd_final.png
 
-# the whole sign-off from a clean build: the tile, the top as changed by the ECO, the changed top's
-# drop with the supply fed at flip-chip bumps, and the project's own checks on the changed top;
-# every part runs, and any failure fails the target. The release's top stays buildable (gds-top)
-# and is signed off by itself with signoff/mlsd.toml.
+# the saturated-counter run, under a wrapper that deposits the limit into the counters, which the
+# sign-off bench may not do; its last line must be BENCH PASS
+.PHONY: saturation
+saturation:
+	@mkdir -p $(SIM_BUILD)
+	@test -f tb/saturation/saturation_tb.sv || { echo "FAIL saturation: no saturation bench"; exit 1; }
+	@timeout $(SIM_TIMEOUT) $(SIM_RUN) -f tb/files.f tb/saturation/saturation_tb.sv $(SIM_OPTIONS) \
+	  $(SIM_TOP) saturation_tb +test=saturation +period_ns=1.25 > $(SIM_BUILD)/saturation.log 2>&1; \
+	  status=$$?; tail -2 $(SIM_BUILD)/saturation.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/saturation.log)" = "BENCH PASS"
+
+# the reset-pulse run of the bench, outside the sign-off bench's runs; its last line must be BENCH
+# PASS. It runs in the folder it is called in, so that a fault planted in a copy is run there.
+.PHONY: bench-resets
+bench-resets:
+	@mkdir -p $(SIM_BUILD)
+	@test -f tb/mlsd_tb.sv || { echo "FAIL bench-resets: no bench"; exit 1; }
+	@timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) -f tb/files.f $(SIM_TOP) mlsd_tb +test=reset_pulses +period_ns=1.25 \
+	  > $(SIM_BUILD)/reset_pulses.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/reset_pulses.log | head -20; tail -2 $(SIM_BUILD)/reset_pulses.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/reset_pulses.log)" = "BENCH PASS"
+
+# the whole sign-off of both levels from a clean build, the top's drop with the supply fed at
+# flip-chip bumps, and the project's own checks; every part runs, and any failure fails the
+# target. A change after the release (ECO=NAME, eco/) is signed off in its patched copy instead.
 .PHONY: signoff release
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
-OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures equiv-eco eco-saturation \
-             $(if $(filter reset_hold revision,$(ECO)),eco-resets equiv-spare-tile)
-ECO_CHECKS = CHECK_TOP=$(ECO_TOP) CHECK_PLACED_TOP=$(ECO_TOP)/final.def CHECK_TILE=$(ECO_TILE) \
-             $(if $(filter $(TILE),$(ECO_TILE)),,CHECK_PLACED_TILE=$(ECO_TILE)/final.def FIGURES_TILE_NAME=mlsd_tile_spares FIGURES_TILE_DEF_NAME=build/mlsd_tile/final.def) \
-             XCHECK_RTL="$(sort $(addprefix $(ECO_COPY)/,$(TILE_RTL) $(TOP_RTL)))" \
-             FIGURES_SIGNOFF=$(ECO_BUILD)/signoff FIGURES_TOP_NAME=mlsd_$(ECO) \
-             FIGURES_TOP_CONFIG=$(ECO_COPY)/signoff/mlsd_$(ECO).toml FIGURES_TOP_DEF_NAME=build/mlsd/final.def \
-             $(if $(ECO_SPARES_USED_$(ECO)),SPARES_USED=$(ECO_SPARES_USED_$(ECO)))
-signoff: eco-tile-all eco-synth eco-change eco-gds eco-views
+OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures \
+             equiv-top equiv-final-tile saturation bench-resets
+
+ifeq ($(ECO),)
+signoff: gds-tile gds-top views
+	@status=0; \
+	signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/mlsd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	echo "=== bumps at 124.416 um"; \
+	signoff run signoff/mlsd_bumps124.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mlsd_bumps124 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+else
+signoff: gds-tile views-tile eco-synth eco-change eco-gds eco-views
 	@status=0; \
 	$(MAKE) --no-print-directory eco-copy > /dev/null || status=1; \
-	( $(ECO_TILE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
+	( cd $(ECO_COPY) && signoff run signoff/mlsd_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
 	( $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) ) || status=1; \
 	echo "=== bumps at 124.416 um"; \
 	( cd $(ECO_COPY) && signoff run signoff/mlsd_$(ECO)_bumps124.toml --only power,ir -j $(SIGNOFF_CORES) \
 	  --out build/signoff/mlsd_$(ECO)_bumps124 ) || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(ECO_OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+endif
 
 # the same with the release bars, which compare the figures with runs/signoff.csv; that record
 # is written beforehand by a run of its own, make signoff SIGNOFF_OPTIONS=--record
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_OPTIONS=--release
 
-# later changes, each an ECO on the routed top of the release before it: eco/NAME.patch holds the
-# RTL, document, testbench and configuration changes, made with git diff from the patched copy of
-# the change before, and eco/NAME.tcl the gate-level change on that change's routed database. The
-# patches are applied in turn to a copy of the committed files beside the checkout, where the
-# sign-off command finds the same locked limits as here; the copy's build folder lies in this build,
-# and takes the libraries, the start and the tile of this build through links. The tile is signed
-# off again in the copy, since the top's bench tests it where it stands and its run must be of the
-# patched RTL. reset_hold also puts spare cells into both levels, the tile's by a stage of its own
-# on the release's routed tile.
-ECO ?= revision
-ECO_PATCHES_counter_clear = counter_clear
-ECO_PATCHES_reset_hold = counter_clear reset_hold
-ECO_PATCHES_revision = counter_clear reset_hold revision
-ECO_PATCHES = $(ECO_PATCHES_$(ECO))
-ECO_START_counter_clear = mlsd
-ECO_START_reset_hold = eco/counter_clear/mlsd
-ECO_START_revision = eco/reset_hold/mlsd
-ECO_START = $(BUILD)/$(ECO_START_$(ECO))
-ECO_BEFORE_reset_hold = counter_clear
-ECO_BEFORE_revision = reset_hold
-ECO_BEFORE = $(ECO_BEFORE_$(ECO))
-SPARE_TILE ?= $(BUILD)/eco/reset_hold/mlsd_tile
-ECO_TILE_counter_clear = $(TILE)
-ECO_TILE_reset_hold = $(SPARE_TILE)
-ECO_TILE_revision = $(SPARE_TILE)
-ECO_TILE = $(ECO_TILE_$(ECO))
+# a change after the release, as an ECO on its routed top (eco/README.rst): eco/NAME.patch holds
+# the RTL, document, testbench and configuration changes, and eco/NAME.tcl the gate-level change.
+# The patch is applied to a copy of the committed files beside the checkout, where the sign-off
+# command finds the same locked limits as here; the copy's build folder lies in this build, and
+# takes the libraries, the start and the tile of this build through links. The tile is signed off
+# again in the copy, since the top's bench tests it where it stands.
 ECO_COPY = $(abspath $(CURDIR)/..)/$(notdir $(CURDIR))-$(ECO)
 ECO_BUILD = $(BUILD)/eco/$(ECO)
 ECO_TOP = $(ECO_BUILD)/mlsd
 ECO_RTL = $(addprefix $(ECO_COPY)/,$(TOP_RTL))
 ECO_SIGNOFF = cd $(ECO_COPY) && signoff run signoff/mlsd_$(ECO).toml
-ECO_TILE_SIGNOFF = cd $(ECO_COPY) && signoff run signoff/$(if $(filter $(TILE),$(ECO_TILE)),mlsd_tile,mlsd_tile_spares).toml
-ECO_TOP_ENV = $(TOP_ENV) RESULTS=$(ECO_TOP) TILE_LEF=$(ECO_TILE)/views/mlsd_tile.lef TILE_LIBERTY=$(ECO_TILE)/views/mlsd_tile_SS.lib
+ECO_TOP_ENV = $(TOP_ENV) RESULTS=$(ECO_TOP)
+ECO_OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures \
+                 equiv-eco equiv-final-tile
+ECO_CHECKS = CHECK_TOP=$(ECO_TOP) CHECK_PLACED_TOP=$(ECO_TOP)/final.def \
+             XCHECK_RTL="$(sort $(addprefix $(ECO_COPY)/,$(TILE_RTL) $(TOP_RTL)))" \
+             FIGURES_SIGNOFF=$(ECO_BUILD)/signoff FIGURES_TOP_NAME=mlsd_$(ECO) \
+             FIGURES_TOP_CONFIG=$(ECO_COPY)/signoff/mlsd_$(ECO).toml FIGURES_TOP_DEF_NAME=build/mlsd/final.def \
+             $(if $(wildcard $(ECO_TOP)/spares_used.txt),SPARES_USED=$(ECO_TOP)/spares_used.txt)
 
 .PHONY: eco-copy eco-synth eco-change eco-gds eco-views eco-bench
 eco-copy:
-	@for name in $(ECO_PATCHES); do test -f "eco/$$name.patch" || { echo "eco-copy: no eco/$$name.patch"; exit 1; }; done
+	@test -n "$(ECO)" -a -f "eco/$(ECO).patch" || { echo "eco-copy: give ECO=NAME for eco/NAME.patch"; exit 1; }
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY) $(ECO_TOP) $(ECO_BUILD)/signoff
 	git archive HEAD | tar -x -C $(ECO_COPY)
-	for name in $(ECO_PATCHES); do patch -d $(ECO_COPY) -p1 < eco/$$name.patch || exit 1; done
+	patch -d $(ECO_COPY) -p1 < eco/$(ECO).patch
 	ln -sfn $(abspath $(ECO_BUILD)) $(ECO_COPY)/build
-	$(if $(filter $(ECO_BUILD)/mlsd_tile,$(ECO_TILE)),mkdir -p $(ECO_TILE),ln -sfn $(shell realpath -m --relative-to=$(ECO_BUILD) $(ECO_TILE)) $(ECO_BUILD)/mlsd_tile)
-	ln -sfn ../../mlsd_tile $(ECO_BUILD)/tile_release
+	ln -sfn ../../mlsd_tile $(ECO_BUILD)/mlsd_tile
 	ln -sfn ../../lib $(ECO_BUILD)/lib
-	ln -sfn $(shell realpath -m --relative-to=$(ECO_BUILD) $(ECO_START)) $(ECO_BUILD)/release
-
-# spare cells in the routed tile of the release, in fill; the tile's pins, abstract and function stay
-.PHONY: spare-tile spare-tile-views
-SPARE_TILE_VIEWS = $(SPARE_TILE)/views
-spare-tile: $(SPARE_TILE)/final.odb $(SPARE_TILE)/final.gds $(SPARE_TILE)/final.png
-spare-tile-views: $(SPARE_TILE_VIEWS)/mlsd_tile.lef $(SPARE_TILE_VIEWS)/mlsd_tile.v $(foreach corner,SS TT FF,$(SPARE_TILE_VIEWS)/mlsd_tile_$(corner).lib)
-
-$(SPARE_TILE)/spares.sum: $(TILE)/final.odb $(TILE)/synth.v $(TILE)/scan_chains.txt eco/tile_spares.tcl flow/spares.tcl flow/eco.tcl \
-                          $(TILE_FLOW) $(TILE_SDC) FORCE
-	$(stamp)
-
-$(SPARE_TILE)/final.odb $(SPARE_TILE)/final.def $(SPARE_TILE)/final.v $(SPARE_TILE)/final.spef &: $(SPARE_TILE)/spares.sum
-	$(TILE_CORNER_ENV) RESULTS=$(SPARE_TILE) START_DB=$(TILE)/final.odb \
-	$(PNR_RUN) eco/tile_spares.tcl > $(SPARE_TILE)/spares.log 2>&1 || (tail -20 $(SPARE_TILE)/spares.log; exit 1)
-	cp $(TILE)/synth.v $(TILE)/scan_chains.txt $(SPARE_TILE)/
-
-$(SPARE_TILE)/final.gds: $(SPARE_TILE)/final.def flow/tile/gds.tcl $(TILE_FLOW)
-	$(TILE_ENV) RESULTS=$(SPARE_TILE) tclsh flow/tile/gds.tcl > $(SPARE_TILE)/gds.log 2>&1 || (tail -20 $(SPARE_TILE)/gds.log; exit 1)
-
-$(SPARE_TILE)/final.png: $(SPARE_TILE)/final.def flow/tile/image.tcl $(TILE_FLOW)
-	QT_QPA_PLATFORM=offscreen $(TILE_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ openroad -no_init -exit flow/tile/image.tcl > $(SPARE_TILE)/final_image.log 2>&1
-
-$(SPARE_TILE_VIEWS)/views.sdc: sdc/mlsd_tile.func.sdc
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(SPARE_TILE_VIEWS)/views.sum: $(SPARE_TILE)/final.odb $(SPARE_TILE_VIEWS)/views.sdc flow/tile/views.tcl $(TILE_FLOW) FORCE
-	$(stamp)
-
-# the abstract must come back as the release's, since the top is placed and routed on that one;
-# only the obstructions of the threshold implant layers follow the spares, which are no routing layers
-abstract_routing = awk '/^ *LAYER / { implant = ($$2 ~ /VT[NP]$$/) } !(implant && /^ *RECT/)' $(1)
-$(SPARE_TILE_VIEWS)/mlsd_tile.lef $(SPARE_TILE_VIEWS)/mlsd_tile.v &: $(SPARE_TILE_VIEWS)/views.sum $(TILE_VIEW_DIR)/mlsd_tile.lef
-	$(TILE_ENV) RESULTS=$(SPARE_TILE) VIEW=abstract VIEW_DIR=$(SPARE_TILE_VIEWS) $(PNR_RUN) flow/tile/views.tcl > $(SPARE_TILE_VIEWS)/abstract.log 2>&1 || (tail -20 $(SPARE_TILE_VIEWS)/abstract.log; exit 1)
-	@$(MAKE) --no-print-directory spare-abstract-check SPARE_ABSTRACT=$(SPARE_TILE_VIEWS)/mlsd_tile.lef || { rm -f $(SPARE_TILE_VIEWS)/mlsd_tile.lef; exit 1; }
-
-# pins and routing obstructions of an abstract against the release's
-.PHONY: spare-abstract-check
-SPARE_ABSTRACT ?= $(SPARE_TILE_VIEWS)/mlsd_tile.lef
-spare-abstract-check:
-	@$(call abstract_routing,$(TILE_VIEW_DIR)/mlsd_tile.lef) > $(SPARE_TILE_VIEWS)/release_routing.lef
-	@$(call abstract_routing,$(SPARE_ABSTRACT)) > $(SPARE_TILE_VIEWS)/spared_routing.lef
-	@if cmp -s $(SPARE_TILE_VIEWS)/release_routing.lef $(SPARE_TILE_VIEWS)/spared_routing.lef; then \
-	  echo "pass  $(SPARE_ABSTRACT): pins and routing obstructions as the release's, $$(grep -c . $(SPARE_TILE_VIEWS)/spared_routing.lef) lines"; \
-	else \
-	  echo "FAIL  $(SPARE_ABSTRACT): pins or routing obstructions differ from the release's"; \
-	  diff $(SPARE_TILE_VIEWS)/release_routing.lef $(SPARE_TILE_VIEWS)/spared_routing.lef | head -5; exit 1; \
-	fi
-
-$(SPARE_TILE_VIEWS)/mlsd_tile_%.lib: $(SPARE_TILE_VIEWS)/views.sum $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
-	$(TILE_ENV) RESULTS=$(SPARE_TILE) VIEW=timing CORNER=$* VIEW_DIR=$(SPARE_TILE_VIEWS) VIEW_SDC=$(SPARE_TILE_VIEWS)/views.sdc \
-	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*)" $(PNR_RUN) flow/tile/views.tcl > $(SPARE_TILE_VIEWS)/timing_$*.log 2>&1 || (tail -20 $(SPARE_TILE_VIEWS)/timing_$*.log; exit 1)
-
-# the hand-off is the top as changed by the latest ECO, with the tile it was changed on
-views: $(if $(filter $(TILE),$(ECO_TILE)),views-tile,spare-tile-views) eco-views
-
-# the tile that a change is built on, and its views
-.PHONY: eco-tile-all
-eco-tile-all: $(if $(filter $(TILE),$(ECO_TILE)),gds-tile views-tile,gds-tile views-tile spare-tile spare-tile-views)
+	ln -sfn ../../mlsd $(ECO_BUILD)/release
 
 # the changed RTL synthesized as the release's was, for the equivalence of the changed top
 eco-synth: $(ECO_TOP)/synth.v
 
-$(ECO_TOP)/synth.sum: $(addprefix eco/,$(addsuffix .patch,$(ECO_PATCHES))) $(SYNTH_SCRIPT) tools/tools.mk $(LIBS) $(ECO_TILE)/views/mlsd_tile_SS.lib FORCE
+$(ECO_TOP)/synth.sum: eco/$(ECO).patch $(SYNTH_SCRIPT) tools/tools.mk $(LIBS) $(TOP_TILE_LIB) FORCE
 	$(stamp)
 
 $(ECO_TOP)/synth.v: $(ECO_TOP)/synth.sum
 	$(MAKE) --no-print-directory eco-copy
 	SYNTH_TOP=mlsd SYNTH_RTL="$(ECO_RTL)" SYNTH_BLACKBOXES=mlsd_tile SYNTH_SDC=sdc/mlsd.func.sdc \
-	SYNTH_LIBS="$(LIBS) $(ECO_TILE)/views/mlsd_tile_SS.lib" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(LIBS) $(TOP_TILE_LIB)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_NETLIST=$@ SYNTH_REPORT=$(ECO_TOP)/synth_report.txt \
 	$(SYNTH_RUN) > $(ECO_TOP)/synth.log 2>&1 || (tail -20 $(ECO_TOP)/synth.log; exit 1)
 
-# the gate-level change on the routed top it starts from, with the new flops in its scan chains
+# the gate-level change on the release's routed top, with new flops in its scan chains; a
+# metal-only change writes the spares that it takes into use, which then count as functional cells
 eco-change: $(ECO_TOP)/final.odb
 
-# a change that starts from the routed top of an earlier change has that top made first, by a make
-# of the earlier change, whose stages are redone only where their inputs' content changed
-ifneq ($(ECO_BEFORE),)
-$(ECO_START)/final.odb $(ECO_START)/final.def $(ECO_START)/scan_chains.txt &: FORCE
-	$(MAKE) --no-print-directory ECO=$(ECO_BEFORE) eco-change
-endif
-
-ECO_INPUTS_reset_hold = flow/spares.tcl $(foreach view,mlsd_tile.lef mlsd_tile_SS.lib mlsd_tile_FF.lib,$(SPARE_TILE_VIEWS)/$(view))
-ECO_INPUTS_revision = $(foreach view,mlsd_tile.lef mlsd_tile_SS.lib mlsd_tile_FF.lib,$(SPARE_TILE_VIEWS)/$(view))
-# a metal-only change writes the spares that it takes into use, which then count as functional cells
-ECO_SPARES_USED_revision = $(ECO_TOP)/spares_used.txt
-$(ECO_TOP)/eco.sum: $(ECO_START)/final.odb $(ECO_START)/scan_chains.txt eco/$(ECO).tcl flow/eco.tcl flow/top/bands.tcl \
-                    $(TOP_FLOW) $(TOP_SDC) $(ECO_INPUTS_$(ECO)) FORCE
+$(ECO_TOP)/eco.sum: $(TOP)/final.odb $(TOP)/scan_chains.txt eco/$(ECO).tcl flow/eco.tcl flow/top/bands.tcl \
+                    $(TOP_FLOW) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) FORCE
 	$(stamp)
 
-$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/scan_chains.txt $(ECO_SPARES_USED_$(ECO)) &: $(ECO_TOP)/eco.sum
+$(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/scan_chains.txt &: $(ECO_TOP)/eco.sum
 	@mkdir -p $(ECO_TOP)
-	$(ECO_TOP_ENV) $(TOP_FAST_ENV) TILE_FAST_LIBERTY=$(ECO_TILE)/views/mlsd_tile_FF.lib START_DB=$(ECO_START)/final.odb \
-	SCAN_CHAINS_IN=$(ECO_START)/scan_chains.txt $(PNR_RUN) eco/$(ECO).tcl > $(ECO_TOP)/eco.log 2>&1 || (tail -20 $(ECO_TOP)/eco.log; exit 1)
+	$(ECO_TOP_ENV) $(TOP_FAST_ENV) START_DB=$(TOP)/final.odb SCAN_CHAINS_IN=$(TOP)/scan_chains.txt \
+	$(PNR_RUN) eco/$(ECO).tcl > $(ECO_TOP)/eco.log 2>&1 || (tail -20 $(ECO_TOP)/eco.log; exit 1)
 
 eco-gds: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
-	$(ECO_TOP_ENV) TILE_GDS=$(ECO_TILE)/final.gds tclsh flow/top/gds.tcl > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(TILE)/final.gds flow/top/gds.tcl $(TOP_FLOW)
+	$(ECO_TOP_ENV) TILE_GDS=$(TILE)/final.gds tclsh flow/top/gds.tcl > $(ECO_TOP)/gds.log 2>&1 || (tail -20 $(ECO_TOP)/gds.log; exit 1)
 
 $(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen TILE_LEF=$(ECO_TILE)/views/mlsd_tile.lef DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 openroad -no_init -exit flow/top/picture.tcl > $(ECO_TOP)/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TOP_TILE_LEF) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.4 openroad -no_init -exit flow/top/picture.tcl > $(ECO_TOP)/final_picture.log 2>&1
 
 # hand-off views of the changed top, as the release's are written
 ECO_VIEW_DIR = $(ECO_TOP)/views
@@ -528,35 +475,10 @@ $(ECO_VIEW_DIR)/views.sum: $(ECO_TOP)/final.odb $(ECO_VIEW_DIR)/mlsd.func.sdc fl
 $(ECO_VIEW_DIR)/mlsd.lef $(ECO_VIEW_DIR)/mlsd.v &: $(ECO_VIEW_DIR)/views.sum
 	$(ECO_TOP_ENV) VIEW=abstract VIEW_DIR=$(ECO_VIEW_DIR) $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/abstract.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/abstract.log; exit 1)
 
-$(ECO_VIEW_DIR)/mlsd_%.lib: $(ECO_VIEW_DIR)/views.sum $(ECO_TILE)/views/mlsd_tile_%.lib $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
+$(ECO_VIEW_DIR)/mlsd_%.lib: $(ECO_VIEW_DIR)/views.sum $(TILE)/views/mlsd_tile_%.lib $(call TILE_CORNER_LIBS,SS) $(call TILE_CORNER_LIBS,TT) $(call TILE_CORNER_LIBS,FF)
 	$(ECO_TOP_ENV) VIEW=timing CORNER=$* VIEW_DIR=$(ECO_VIEW_DIR) VIEW_SDC=$(ECO_VIEW_DIR)/mlsd.func.sdc \
-	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*) $(ECO_TILE)/views/mlsd_tile_$*.lib" $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/timing_$*.log; exit 1)
+	CORNER_LIBERTY="$(call TILE_CORNER_LIBS,$*) $(TILE)/views/mlsd_tile_$*.lib" $(PNR_RUN) flow/top/views.tcl > $(ECO_VIEW_DIR)/timing_$*.log 2>&1 || (tail -20 $(ECO_VIEW_DIR)/timing_$*.log; exit 1)
 
-# the patched copy's lock, design and bench checks, for continuous integration
+# the patched copy's lock, design and bench checks
 eco-bench: eco-copy
 	$(ECO_SIGNOFF) --only lock,design,bench -j $(CI_CORES) --out build/signoff/mlsd_$(ECO).ci
-
-# the reset-pulse run of the bench, outside the sign-off bench's runs; its last line must be BENCH
-# PASS. bench-resets runs in the folder it is called in, so that a fault planted in a copy is run there.
-.PHONY: bench-resets eco-resets
-bench-resets:
-	@mkdir -p $(SIM_BUILD)
-	@test -f tb/mlsd_tb.sv || { echo "FAIL bench-resets: no bench"; exit 1; }
-	@timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) -f tb/files.f $(SIM_TOP) mlsd_tb +test=reset_pulses +period_ns=1.25 \
-	  > $(SIM_BUILD)/reset_pulses.log 2>&1; \
-	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/reset_pulses.log | head -20; tail -2 $(SIM_BUILD)/reset_pulses.log; \
-	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/reset_pulses.log)" = "BENCH PASS"
-
-eco-resets: eco-copy
-	$(MAKE) -C $(ECO_COPY) --no-print-directory bench-resets
-
-# the patch's run of a clear of saturated counters, under a wrapper that deposits the limit into the
-# counters, which the sign-off bench may not do; its last line must be BENCH PASS
-.PHONY: eco-saturation
-eco-saturation:
-	@test -f $(ECO_COPY)/tb/saturation/saturation_tb.sv || { echo "FAIL eco-saturation: no saturation bench in $(ECO_COPY)"; exit 1; }
-	@mkdir -p $(SIM_BUILD)
-	cd $(ECO_COPY) && timeout $(SIM_TIMEOUT) $(SIM_RUN) -f tb/files.f tb/saturation/saturation_tb.sv $(addprefix -f $(CURDIR)/,$(filter %.f,$(SIM_OPTIONS))) \
-	  $(SIM_TOP) saturation_tb +test=saturation +period_ns=1.25 > $(abspath $(SIM_BUILD))/eco_saturation.log 2>&1; \
-	  status=$$?; tail -2 $(abspath $(SIM_BUILD))/eco_saturation.log; \
-	  test $$status -eq 0 && test "$$(tail -1 $(abspath $(SIM_BUILD))/eco_saturation.log)" = "BENCH PASS"

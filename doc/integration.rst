@@ -172,16 +172,23 @@ The two resets are independent, and each can be applied alone while the other
 domain runs. fab_rst_n is released synchronously to fab_clk, as AHB-Lite
 requires, after at least four fab_clk cycles low, and a transfer in the first
 cycle after its release is accepted. core_rst_n may fall at any time and is
-released through the core reset synchronizer. At power-up both are held low
+released through the core reset synchronizer, and fab_clk must keep running
+from its fall until the end bound below. At power-up both are held low
 until both clocks run. The first beat after core_rst_n rises is sampled at the
 fifth rising core_clk edge with core_rst_n high.
 
 A core-register access in a window after a core reset is answered with ERROR.
-Software waits past the end bound of that window, 7 core_clk cycles plus 2
-fab_clk cycles after core_rst_n rises (the interface description, Access
-timing around resets), before its first core-register access, and then sees
-no ERROR from that reset. The register map is in the interface description,
+Software waits past the end bound of that window, 18 core_clk cycles plus 3
+fab_clk cycles after core_rst_n rises (24 core_clk cycles with the functional
+clocks, the interface description, Access timing around resets), before its
+first core-register access, and then sees no ERROR from that reset. The register map is in the interface description,
 Registers.
+
+A driver can read REVISION at 0x020 at any time, also in a core reset, to learn
+the release. It reads 0x00000200 on release 2.0, 0x00000104 on release 1.4,
+and 0 on releases 1.0 to 1.3,
+where that offset is unmapped; on those a driver uses release 1.3's end bound,
+which is the longest.
 
 Test
 ----
@@ -240,22 +247,19 @@ documents, testbench and sign-off configurations are a patch eco/NAME.patch,
 which ``make eco-copy ECO=NAME`` applies to a copy of the committed files
 beside the checkout. The gate-level change is a script eco/NAME.tcl on the
 release's routed database, which edits the cells and nets that it finds by
-query, places the new cells in fill beside their loads and routes the touched
-nets again. No start cell moves. The changed top is signed off in the copy
-with a configuration of its own, which includes the same locked limits, holds
-a [frozen] table whose start is the release's routed top (ports, pins, pin
-order, outline and placement kept) and sets its own goals on the cells added,
-removed and moved and the nets rerouted.
+query, places the new cells in fill or takes spare cells into use, and routes
+the touched nets again. No start cell moves. The changed top is signed off in
+the copy with a configuration of its own, which includes the same locked
+limits, holds a [frozen] table whose start is the release's routed top and
+sets its own goals on the cells added, removed and moved and the nets
+rerouted.
 
-The release's databases hold no spare cells, so every change is an all-layer
-ECO. A metal-only change would need spare cells placed before routing, and a
-[frozen] table that also keeps the base layers.
-
-Release 1.2 is the first such change (counter_clear): a write to DROPS or LATE
-clears that counter while the lane runs. Its top is the hand-off top, and
-``make views`` gives its views. The tile and its views are those of release
-1.0. The release's top (release 1.1) and its configuration signoff/mlsd.toml
-stay buildable and runnable.
+Releases 1.2 to 1.4 were such changes, each on the routed top of the release
+before it, from release 1.1's on: the counter clear (1.2), the write hold
+after a short core reset with spare cells in both levels (1.3), and REVISION
+in metal alone (1.4). Their function is now in the source, and release 2.0 is built from it. Release 1.4 stays buildable
+from its commit, e090fa9: a checkout of that commit builds and signs it off
+with ``make signoff``, in its change's copy beside the checkout.
 
 Checks of the views
 -------------------

@@ -275,9 +275,27 @@ AHB write to a core register crosses to the core by a request and acknowledge
 handshake with held data. The core applies it between two beats: it takes
 effect from the next beat on, and the core records that beat's number (the
 beat count at the moment of the apply) in the APPLIED register. Windows of
-beats from that number onward use the new value. The testbench reads APPLIED
+beats from that number onward use the new value. A write to DROPS or LATE
+is applied the same way, and sets that counter to zero in the cycle of the
+apply, so that the counter then holds the beats dropped from APPLIED onward,
+or the late tails found at those beats (a late tail is found at the beat after
+its window's beat). APPLIED holds the beat of the last write of any register,
+clears included, so the testbench reads it after each write. The testbench reads APPLIED
 and hands it to the model. The crossing's delay varies by a cycle with the
 clocks' phase, but the result is fixed once APPLIED is known.
+
+Identification
+--------------
+
+Two constants in the AHB-Lite slave identify the block: ID (0x4D4C5344) and,
+from release 1.4 on, REVISION, whose major and minor fields give the release
+(0x00000200 for 2.0). Both are held in the fabric domain and answer at once,
+so a driver can read them while the core is in reset. Releases 1.0 to 1.3
+have no REVISION, and their 0x020 is an unmapped offset that reads 0. A
+major number of 0 is therefore never a release; a driver that reads it knows
+that the block is release 1.3 or earlier and must assume the longest wait
+after a core reset, that of release 1.3, and clears of DROPS and LATE that may
+not act. The register map is in the interface description, Registers.
 
 Clocks
 ------
@@ -323,8 +341,12 @@ late-tail counters and APPLIED are 0, every adaptation is cancelled, and every
 engine is reset (its clock gate is enabled by reset), including idle ones.
 
 The fabric domain keeps running. An AHB access to a core register while the
-core is in reset, or one still waiting when the core enters reset, ends with
-an ERROR response. Reads of core registers after the core leaves reset wait
+core is in reset ends with an ERROR response, and one still waiting when the
+core enters reset ends with ERROR, or with OKAY where the core acknowledged it
+before the slave saw the reset. The core takes no write for eleven cycles
+after the internal reset is released, and then none until the fabric's write
+request has fallen, so a write that was in the handshake when a reset began
+never takes effect after it, for a reset of any length. Reads of core registers after the core leaves reset wait
 until a complete new copy of the core's registers has reached the shadows.
 
 Fabric reset
@@ -689,6 +711,60 @@ hardened block at the middle of each pin shape, 2.8 um from the nearest VSS
 strap of M7 (run G3). A redistribution layer above M9, or a bump column of
 each net near each edge of the die, would remove the edge zones (integration
 notes, Bumps).
+
+Spare cells
+~~~~~~~~~~~
+
+Releases 1.3 and 1.4 carry spare cells, so that a later fix can be made in
+metal alone. They were put into the fill of the routed databases of releases
+1.0 and 1.2 by the ECO of release 1.3, and release 1.4's REVISION register
+took 11 of the top's into use. The source's own flow places none yet; release
+2.0 places its groups with the design, before routing. A group holds what
+the two functional changes of releases 1.2 and 1.3 needed: 1.2's counter
+clear took a register bit with its OAI22 hold multiplexer, a NAND2 and AND2
+decode, inverters, OR2 and OR4 gates and AND2 gates at counter D pins, and
+BUFx6f repeaters; 1.3's write hold took register bits with a NOR2 at each D
+pin and an OR2 at a D pin.
+
+=================  =====  ==========================================================
+cell               count  use
+=================  =====  ==========================================================
+SDFHx1             2      a register bit; the flow's scan flop, so it can join a chain
+OAI22xp33          2      the hold multiplexer of a bit
+NAND2xp5           2      decode
+NOR2xp33           2      a shift or reset gate at a D pin
+AND2x2             2      a gate at a D pin, decode
+OR2x2              1      a gate at a D pin
+OR4x2              1      a wide decode
+INVx1              2      polarity
+BUFx6f             1      a repeater of the size 1.2 needed
+TIELOx1            1      ties every input of the group
+=================  =====  ==========================================================
+
+Every input of a group, the flops' clock, data, scan and enable pins
+included, is tied low by the group's tie cell, and no output is connected.
+The spare flops' clocks are tied rather than on the clock tree, because a
+tree load in every group would add skew and power to the built tree; a flop
+taken into use is connected to the nearest clock leaf in the same metal
+change. Spare cells are named ``spare_gNN_`` and stand outside the scan chains.
+
+A change in metal reaches a spare over a new wire. 1.2's clears needed a
+repeater every 80 um, so that is the reach without a repeater, and the groups
+are spread so that every cell has one within it. In the tile, a 3 by 4 grid
+of 24.19 by 28.62 um puts a group at the centre of each grid cell, at most
+26.4 um from any point of it, and the bound is 30 um. The top's own cells lie
+in the spine, the channels and the strip below the lower row, so a 16 by 8
+grid of 41.47 by 40.87 um over the die gets a group in each grid cell that
+holds top cells, at the centre of those cells, and the bound is 80 um. Each
+group takes the fill nearest its place, and no other cell moves.
+
+=========  ======  =====  ======  ===========  =================================
+level      groups  cells  flops   area (um2)   share of the level's cell area
+=========  ======  =====  ======  ===========  =================================
+tile       12      192    24      21.5         0.42% of 5,170 um2
+top        68      1,088  136     121.9        4.35% of the top's own 2,804 um2
+chip       260     4,160  520     466.3        0.55% of 85,529 um2
+=========  ======  =====  ======  ===========  =================================
 
 Constraints
 -----------

@@ -147,6 +147,9 @@ TOP_VIEW_DIR = $(TOP)/views
 views-top: $(TOP_VIEW_DIR)/mlsd.lef $(TOP_VIEW_DIR)/mlsd.v $(foreach corner,SS TT FF,$(TOP_VIEW_DIR)/mlsd_$(corner).lib) \
            $(foreach mode,func shift,$(TOP_VIEW_DIR)/mlsd.$(mode).sdc)
 
+# the hand-off: the tile and the release's top, or the top as changed by ECO
+views: views-tile $(if $(ECO),eco-views,views-top)
+
 $(TOP_VIEW_DIR)/mlsd.%.sdc: sdc/mlsd.%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@

@@ -10,6 +10,7 @@ package mlsd_model_pkg;
   localparam int TAIL_LIMIT = 52;
   localparam int ENGINES = 64;
   localparam int ADAPT_LAG = 128;
+  localparam longint COUNT_LIMIT = 64'hFFFF_FFFF;
 
   localparam int REG_ID = 'h000;
   localparam int REG_CTRL = 'h004;
@@ -19,8 +20,10 @@ package mlsd_model_pkg;
   localparam int REG_BEATS = 'h014;
   localparam int REG_DROPS = 'h018;
   localparam int REG_LATE = 'h01C;
+  localparam int REG_REVISION = 'h020;
 
   localparam logic [31:0] ID_VALUE = 32'h4D4C5344;
+  localparam logic [31:0] REVISION_VALUE = 32'h00000200;
   localparam logic [31:0] CTRL_RESET = 32'h00000070;
   localparam logic [31:0] COEF_RESET = 32'h00000000;
   localparam logic [31:0] STEP_RESET = 32'h00100010;
@@ -270,8 +273,18 @@ package mlsd_model_pkg;
           acc_p1 = signed6(write.value[13:8]) * 1024;
           acc_p2 = signed6(write.value[21:16]) * 1024;
         end
+        REG_DROPS: drops = 0;
+        REG_LATE: late = 0;
         default: ;
       endcase
+    endfunction
+
+    // counter flops set from outside, between two beats
+    function void set_count(int address, longint value);
+      if (address == REG_DROPS)
+        drops = value;
+      else if (address == REG_LATE)
+        late = value;
     endfunction
 
     function void stage_beat(longint n);
@@ -303,7 +316,8 @@ package mlsd_model_pkg;
       recent = start_cycles.size();
       if (recent >= ENGINES) begin
         started_of[n] = 0;
-        drops++;
+        if (drops < COUNT_LIMIT)
+          drops++;
       end
       else begin
         started_of[n] = 1;
@@ -311,7 +325,7 @@ package mlsd_model_pkg;
       end
 
       // tail rule
-      if (n > 0 && started_of[n - 1] && cycle_of[n] - cycle_of[n - 1] > TAIL_LIMIT)
+      if (n > 0 && started_of[n - 1] && cycle_of[n] - cycle_of[n - 1] > TAIL_LIMIT && late < COUNT_LIMIT)
         late++;
 
       // coefficients latched by the engine
@@ -470,6 +484,8 @@ package mlsd_model_pkg;
       int a;
       int p1;
       int p2;
+      longint dropped;
+      longint tails;
       logic [31:0] value;
       en = adapt_en;
       shift = adapt_shift;
@@ -478,6 +494,8 @@ package mlsd_model_pkg;
       a = acc_a;
       p1 = acc_p1;
       p2 = acc_p2;
+      dropped = drops;
+      tails = late;
       foreach (writes[i]) begin
         case (writes[i].address)
           REG_CTRL: begin
@@ -493,12 +511,15 @@ package mlsd_model_pkg;
             p1 = signed6(writes[i].value[13:8]) * 1024;
             p2 = signed6(writes[i].value[21:16]) * 1024;
           end
+          REG_DROPS: dropped = 0;
+          REG_LATE: tails = 0;
           default: ;
         endcase
       end
       value = '0;
       case (address)
         REG_ID: value = ID_VALUE;
+        REG_REVISION: value = REVISION_VALUE;
         REG_CTRL: begin
           value[0] = en;
           value[7:4] = shift;
@@ -513,8 +534,8 @@ package mlsd_model_pkg;
           value[23:16] = sp;
         end
         REG_BEATS: value = beat_count();
-        REG_DROPS: value = drops;
-        REG_LATE: value = late;
+        REG_DROPS: value = dropped;
+        REG_LATE: value = tails;
         default: value = '0;
       endcase
       return value;

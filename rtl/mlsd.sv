@@ -66,9 +66,11 @@ module mlsd (
   logic [5:0]        write_p1;
   logic [5:0]        write_p2;
   logic              write_request;
-  logic [1:0]        write_address;
+  logic [2:0]        write_address;
   logic [23:0]       write_data;
   logic              write_acknowledge;
+  logic              clear_drops;
+  logic              clear_late;
   logic              snapshot_request;
   logic              snapshot_acknowledge;
   logic [164:0]      snapshot;
@@ -122,6 +124,8 @@ module mlsd (
     .beat_count_next (beat_count_next),
     .drop_count      (drop_count),
     .late_count      (late_count),
+    .clear_drops     (clear_drops),
+    .clear_late      (clear_late),
     .drop_marker     (drop_marker)
   );
 
@@ -462,6 +466,8 @@ module mlsd (
     .beat_count_next      (beat_count_next),
     .drop_count           (drop_count),
     .late_count           (late_count),
+    .clear_drops          (clear_drops),
+    .clear_late           (clear_late),
     .coef_a               (coef_a),
     .coef_p1              (coef_p1),
     .coef_p2              (coef_p2),

@@ -12,7 +12,7 @@ module mlsd_ahb_slave (
   output logic         hresp,
   output logic [31:0]  hrdata,
   output logic         write_request,
-  output logic [1:0]   write_address,
+  output logic [2:0]   write_address,
   output logic [23:0]  write_data,
   input  logic         write_acknowledge,
   input  logic         snapshot_request,
@@ -22,6 +22,8 @@ module mlsd_ahb_slave (
 );
 
   localparam logic [31:0] Identifier = 32'h4d4c_5344;
+  // REVISION: [15:8] major, [7:0] minor of the release
+  localparam logic [31:0] Revision = 32'h0000_0200;
 
   typedef enum logic [2:0] {
     Idle,
@@ -41,6 +43,7 @@ module mlsd_ahb_slave (
   logic         transfer;
   logic         misaligned;
   logic         mapped;
+  logic         revision;
   logic         core_register;
   logic         writable;
   logic [2:0]   address_index;
@@ -79,9 +82,10 @@ module mlsd_ahb_slave (
   assign transfer = hsel & hready & htrans[1] & hreadyout;
   assign misaligned = (hsize != 3'd2) | (haddr[1:0] != 2'd0);
   assign mapped = haddr[11:5] == 7'd0;
+  assign revision = haddr[11:2] == 10'h008;
   assign address_index = haddr[4:2];
   assign core_register = mapped & (address_index != 3'd0);
-  assign writable = core_register & (address_index <= 3'd3);
+  assign writable = core_register & (address_index != 3'd4) & (address_index != 3'd5);
 
   // register view of the shadows
   function automatic logic [31:0] register_view(input logic [2:0] index, input logic [164:0] fields);
@@ -147,6 +151,9 @@ module mlsd_ahb_slave (
       end else if (!hwrite && mapped) begin
         load_read = 1'b1;
         read_value = Identifier;
+      end else if (!hwrite && revision) begin
+        load_read = 1'b1;
+        read_value = Revision;
       end
     end
   end
@@ -181,7 +188,7 @@ module mlsd_ahb_slave (
   // the core may still sample it
   always_ff @(posedge clock) begin
     if (state == WriteData) begin
-      write_address <= transfer_index[1:0];
+      write_address <= transfer_index;
       write_data <= hwdata[23:0];
     end
   end

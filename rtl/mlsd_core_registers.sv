@@ -2,7 +2,7 @@ module mlsd_core_registers (
   input  logic         clock,
   input  logic         reset_n,
   input  logic         write_request,
-  input  logic [1:0]   write_address,
+  input  logic [2:0]   write_address,
   input  logic [23:0]  write_data,
   output logic         write_acknowledge,
   output logic         snapshot_request,
@@ -13,6 +13,8 @@ module mlsd_core_registers (
   input  logic [31:0]  beat_count_next,
   input  logic [31:0]  drop_count,
   input  logic [31:0]  late_count,
+  output logic         clear_drops,
+  output logic         clear_late,
   input  logic [3:0]   coef_a,
   input  logic [5:0]   coef_p1,
   input  logic [5:0]   coef_p2,
@@ -26,19 +28,30 @@ module mlsd_core_registers (
   output logic [5:0]   write_p2
 );
 
-  localparam logic [1:0] ControlAddress = 2'd1;
-  localparam logic [1:0] CoefficientAddress = 2'd2;
-  localparam logic [1:0] StepAddress = 2'd3;
+  localparam logic [2:0] ControlAddress = 3'd1;
+  localparam logic [2:0] CoefficientAddress = 3'd2;
+  localparam logic [2:0] StepAddress = 3'd3;
+  localparam logic [2:0] DropsAddress = 3'd6;
+  localparam logic [2:0] LateAddress = 3'd7;
+
+  // core up is raised, and the write handshake opened, UpLength core cycles
+  // after the internal reset is released. With the functional clocks a write
+  // request that the fabric raised before it saw the reset reaches the core at
+  // most 9 core cycles after the reset's first edge; the handshake stays
+  // blocked for 11 edges after the release, so that request is always taken
+  // as one from before the reset and never applied.
+  localparam int UpLength = 12;
 
   logic        request_sync;
   logic        acknowledge_sync;
   logic        blocked;
   logic        capture;
   logic        apply;
-  logic [1:0]  captured_address;
+  logic [2:0]  captured_address;
   logic [23:0] captured_data;
   logic [31:0] applied;
-  logic [2:0]  up_delay;
+  logic        holding;
+  logic [UpLength-1:0] up_delay;
 
   mlsd_synchronizer u_request_sync (
     .clock    (clock),
@@ -52,9 +65,13 @@ module mlsd_core_registers (
     .data_out (acknowledge_sync)
   );
 
-  // write handshake. A request still high from before a core reset is
-  // ignored until it falls, because the fabric answers that write with ERROR.
+  // write handshake. A request still high from before a core reset, or one
+  // that the fabric raised before it saw the reset and that is still crossing,
+  // is ignored until it falls, because the fabric answers that write with
+  // ERROR: the handshake stays blocked while the hold runs and then until the
+  // synchronized request is low.
   assign capture = request_sync & ~write_acknowledge & ~blocked & ~apply;
+  assign holding = ~up_delay[UpLength-2];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -62,7 +79,7 @@ module mlsd_core_registers (
       apply <= 1'b0;
       write_acknowledge <= 1'b0;
     end else begin
-      blocked <= blocked & request_sync;
+      blocked <= holding | (blocked & request_sync);
       apply <= capture;
       if (apply) begin
         write_acknowledge <= 1'b1;
@@ -105,6 +122,10 @@ module mlsd_core_registers (
   assign write_p1 = captured_data[13:8];
   assign write_p2 = captured_data[21:16];
 
+  // counter clears, applied and acknowledged as a write
+  assign clear_drops = apply & (captured_address == DropsAddress);
+  assign clear_late = apply & (captured_address == LateAddress);
+
   // read snapshot, refreshed over its own handshake
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -122,15 +143,16 @@ module mlsd_core_registers (
     end
   end
 
-  // core up, held low long enough for the fabric to see every reset
+  // core up, held low long enough for the fabric to see every reset, and
+  // raised at the edge at which the hold ends
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      up_delay <= 3'd0;
+      up_delay <= '0;
     end else begin
-      up_delay <= {up_delay[1:0], 1'b1};
+      up_delay <= {up_delay[UpLength-2:0], 1'b1};
     end
   end
 
-  assign core_up = up_delay[2];
+  assign core_up = up_delay[UpLength-1];
 
 endmodule

@@ -10,6 +10,8 @@ module mlsd_scheduler (
   output logic [31:0] beat_count_next,
   output logic [31:0] drop_count,
   output logic [31:0] late_count,
+  input  logic        clear_drops,
+  input  logic        clear_late,
   output logic        drop_marker
 );
 
@@ -79,10 +81,14 @@ module mlsd_scheduler (
       late_count <= 32'd0;
     end else begin
       beat_count <= beat_count_next;
-      if (drop && drop_count != 32'hffff_ffff) begin
+      if (clear_drops) begin
+        drop_count <= 32'd0;
+      end else if (drop && drop_count != 32'hffff_ffff) begin
         drop_count <= drop_count + 32'd1;
       end
-      if (late_tail && late_count != 32'hffff_ffff) begin
+      if (clear_late) begin
+        late_count <= 32'd0;
+      end else if (late_tail && late_count != 32'hffff_ffff) begin
         late_count <= late_count + 32'd1;
       end
     end

@@ -12,6 +12,23 @@ synth = "build/mlsd/synth.v"
 def = "build/mlsd/final.def"
 gds = "build/mlsd/final.gds"
 
+# the DROPS and LATE clears swapped in the core's register decode
+[[fault]]
+patch = "tests/faults/clear_decode.patch"
+fails = "bench"
+
+# the write hold after a core reset cut back to three cycles, caught by the reset-pulse run outside
+# the sign-off bench
+[[fault]]
+patch = "tests/faults/reset_hold.patch"
+command = "make bench-resets"
+says = "FAIL reset_pulses write CTRL"
+
+# REVISION decoded at 0x024 instead of 0x020
+[[fault]]
+patch = "tests/faults/revision_decode.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/mlsd.func.sdc"]
@@ -50,7 +67,7 @@ reason = "core_rst_n is asynchronous; it clears the first pair at once and is re
 # handshake levels and the core-up flag
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.snapshot_acknowledge", "u_ahb_slave.write_request", "u_core_registers.snapshot_request", "u_core_registers.write_acknowledge", "u_core_registers.up_delay[2]"]
+from = ["u_ahb_slave.snapshot_acknowledge", "u_ahb_slave.write_request", "u_core_registers.snapshot_request", "u_core_registers.write_acknowledge", "u_core_registers.up_delay[11]"]
 reason = "request and acknowledge levels of the write and snapshot handshakes, and the core-up flag, each through a two-flop synchronizer"
 
 # held words of the two handshakes

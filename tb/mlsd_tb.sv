@@ -26,6 +26,16 @@ module mlsd_tb;
     realtime start;
   } transfer_t;
 
+  // a core reset pulse, its fall counted in core_clk edges from a reference
+  // edge, or in falling fab_clk edges when the fabric reset goes with it. A
+  // negative width releases the core with the fabric.
+  typedef struct {
+    int edges;
+    real delay_ns;
+    real width_ns;
+    bit fabric;
+  } pulse_t;
+
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -125,7 +135,12 @@ module mlsd_tb;
   longint recent_beats[$];
 
   // write handed to the model once APPLIED is read
+  int clear_lead;
+  int fabric_parity;
   bit write_pending;
+  // the saturation run's deposit into the counters comes from a wrapper around the bench
+  bit deposit_wanted;
+  bit deposited;
   longint write_issue_cycle;
   longint write_issue_beats;
   logic [31:0] last_applied;
@@ -137,6 +152,11 @@ module mlsd_tb;
   bit monitor_data;
   bit monitor_read;
   bit monitor_error;
+
+  // reset_pulses run
+  localparam logic [31:0] PULSE_CTRL = 32'h000000A0;
+  int case_count;
+  int case_failures;
 
   task automatic fail(string message);
     failures++;
@@ -420,7 +440,7 @@ module mlsd_tb;
   endfunction
 
   function automatic bit core_write_transfer(transfer_t t);
-    return t.write && t.trans[1] && t.size == WORD && (t.address == REG_CTRL || t.address == REG_COEF || t.address == REG_STEP);
+    return t.write && t.trans[1] && t.size == WORD && (t.address == REG_CTRL || t.address == REG_COEF || t.address == REG_STEP || t.address == REG_DROPS || t.address == REG_LATE);
   endfunction
 
   task automatic drive_address(int index);
@@ -1031,7 +1051,7 @@ module mlsd_tb;
     write_pending = 0;
 
     // ERROR only at the start of the sweep and within the bound, then OKAY with the reset values
-    bound_ns = 7 * period_ns + 2 * fab_period_ns;
+    bound_ns = 18 * period_ns + 3 * fab_period_ns;
     if (bus[0].resp !== 1'b1 || bus[0].waits != 1 || bus[0].start - core_rise_time > fab_period_ns)
       fail($sformatf("%s: first access gave resp %b after %0d wait states, %0.3f ns after the release, expected the two-cycle ERROR at the first edge",
                      what, bus[0].resp, bus[0].waits, bus[0].start - core_rise_time));
@@ -1139,6 +1159,350 @@ module mlsd_tb;
     wait_cycles(200);
   endtask
 
+  // a read for the checks after a reset pulse, with any mismatch added to problems
+  task automatic pulse_read(logic [11:0] address, logic [31:0] expected, inout string problems);
+    logic [31:0] data;
+    logic resp;
+    ahb_read(address, data, resp);
+    if (resp !== 1'b0 || data !== expected)
+      problems = {problems, $sformatf("; 0x%03h read %h resp %b, expected %h OKAY", address, data, resp, expected)};
+  endtask
+
+  // one core-register access at the fab_clk edge offset after a reference
+  // falling edge, or after the fabric reset's release, around core reset pulses
+  task automatic pulse_case(string what, bit write, logic [11:0] address, logic [31:0] wdata, pulse_t pulses[$],
+                            int offset, bit from_release, inout bit normal_seen, output real after_rise, output bit error);
+    longint reference;
+    realtime falls[$];
+    realtime rises[$];
+    realtime start;
+    realtime finish;
+    real open_ns;
+    real end_ns;
+    real after_fall;
+    real quiet_from;
+    bit fabric;
+    bit done;
+    bit first_edge;
+    bit error_wanted;
+    bit okay_wanted;
+    bit effect;
+    logic resp;
+    logic [31:0] rdata;
+    logic [31:0] applied;
+    logic [31:0] expected_applied;
+    logic [31:0] data;
+    logic [31:0] expected;
+    longint low;
+    string response;
+    string problems;
+    string line;
+    open_ns = 3 * period_ns + 3 * fab_period_ns;
+    end_ns = 18 * period_ns + 3 * fab_period_ns;
+    fabric = 0;
+    foreach (pulses[i])
+      fabric |= pulses[i].fabric;
+
+    // known state
+    core_write(REG_CTRL, PULSE_CTRL);
+    @(negedge fab_clk);
+    reference = cycle;
+    fork
+      begin
+        foreach (pulses[i]) begin
+          // the fabric reset falls just after the falling edge, so that the
+          // master has already driven that edge's address phase
+          if (pulses[i].fabric) begin
+            repeat (pulses[i].edges)
+              @(negedge fab_clk);
+            #(pulses[i].delay_ns);
+            fab_rst_n = 0;
+          end
+          else begin
+            wait_until_cycle(reference + pulses[i].edges);
+            #(pulses[i].delay_ns);
+          end
+          core_reset_fall();
+          falls.push_back($realtime);
+          if (pulses[i].width_ns >= 0) begin
+            #(pulses[i].width_ns);
+            core_reset_rise();
+            rises.push_back($realtime);
+          end
+          if (pulses[i].fabric) begin
+            repeat (4)
+              @(negedge fab_clk);
+            fab_rst_n = 1;
+          end
+          if (pulses[i].width_ns < 0) begin
+            core_reset_rise();
+            rises.push_back($realtime);
+          end
+        end
+      end
+      begin
+        if (from_release)
+          @(posedge fab_rst_n);
+        repeat (offset)
+          @(negedge fab_clk);
+        bus = {transfer(write, address, wdata)};
+        ahb_run(1);
+      end
+    join
+    while ($realtime < rises[rises.size() - 1] + end_ns + fab_period_ns)
+      @(negedge fab_clk);
+
+    // response against the window
+    start = bus[0].start;
+    done = bus[0].done;
+    resp = bus[0].resp;
+    rdata = bus[0].rdata;
+    finish = start + (bus[0].waits + 1) * fab_period_ns;
+    after_fall = start - falls[0];
+    after_rise = start - rises[rises.size() - 1];
+    quiet_from = rises[rises.size() - 1] > falls[falls.size() - 1] + open_ns ? rises[rises.size() - 1] : falls[falls.size() - 1] + open_ns;
+    error_wanted = 0;
+    first_edge = 0;
+    foreach (falls[i]) begin
+      if (write && start > falls[i] && (start <= rises[i] || start <= falls[i] + open_ns))
+        error_wanted = 1;
+      if (!write && start > falls[i] + open_ns && start <= rises[i])
+        error_wanted = 1;
+      if (rises[i] - falls[i] > open_ns && start > rises[i] && start <= rises[i] + fab_period_ns)
+        first_edge = 1;
+    end
+    okay_wanted = after_rise > end_ns || finish < falls[0];
+    error = done && resp === 1'b1;
+    problems = "";
+    if (!done)
+      response = "cut by the fabric reset";
+    else if (resp === 1'b0)
+      response = "OKAY";
+    else if (resp === 1'b1)
+      response = "ERROR";
+    else
+      response = $sformatf("resp %b", resp);
+    if (start == 0)
+      problems = {problems, "; the access never started"};
+    if (!done && !fabric)
+      problems = {problems, "; no response"};
+    if (error_wanted && !error)
+      problems = {problems, "; expected ERROR"};
+    if (first_edge && !(error && bus[0].waits == 1))
+      problems = {problems, $sformatf("; expected the two-cycle ERROR at the first edge after the rise, got %0d wait states", bus[0].waits)};
+    if (okay_wanted && !(done && resp === 1'b0))
+      problems = {problems, "; expected OKAY"};
+    if (start > quiet_from && after_rise <= end_ns) begin
+      if (error && normal_seen)
+        problems = {problems, "; ERROR after a normal response at an earlier start"};
+      if (done && resp === 1'b0)
+        normal_seen = 1;
+    end
+
+    // a read from before the window opens may still show the value from before the reset
+    if (!write && done && resp === 1'b0) begin
+      expected = start <= falls[0] + open_ns ? PULSE_CTRL : model.register_value(address);
+      if (rdata !== expected)
+        problems = {problems, $sformatf("; read %h, expected %h", rdata, expected)};
+    end
+
+    // only a write that ended OKAY and started after the last fall takes effect
+    effect = write && done && resp === 1'b0 && start > falls[falls.size() - 1];
+    expected_applied = 0;
+    if (effect) begin
+      ahb_read(REG_APPLIED, applied, resp);
+      if (resp !== 1'b0 || $isunknown(applied) || applied < write_issue_beats || applied > model.beat_count())
+        problems = {problems, $sformatf("; APPLIED after the write %h resp %b, expected beats %0d to %0d", applied, resp, write_issue_beats, model.beat_count())};
+      else begin
+        model.push_write(address, wdata, applied);
+        last_applied = applied;
+        expected_applied = applied;
+      end
+    end
+    write_pending = 0;
+
+    // every field and APPLIED
+    model.update(cycle, cycle);
+    pulse_read(REG_CTRL, model.register_value(REG_CTRL), problems);
+    pulse_read(REG_COEF, model.register_value(REG_COEF), problems);
+    pulse_read(REG_STEP, model.register_value(REG_STEP), problems);
+    pulse_read(REG_APPLIED, expected_applied, problems);
+    pulse_read(REG_DROPS, model.register_value(REG_DROPS), problems);
+    pulse_read(REG_LATE, model.register_value(REG_LATE), problems);
+    low = beats_through(cycle - 48);
+    ahb_read(REG_BEATS, data, resp);
+    if (resp !== 1'b0 || $isunknown(data) || data < low || data > model.beat_count())
+      problems = {problems, $sformatf("; BEATS %0d resp %b, expected %0d to %0d", data, resp, low, model.beat_count())};
+
+    line = $sformatf("reset_pulses %s, start %0d%s at %0.3f ns from the fall and %0.3f ns from the rise: %s",
+                     what, offset, from_release ? " after the fabric release" : "", after_fall, after_rise, response);
+    if (effect)
+      line = {line, $sformatf(", applied at beat %0d", expected_applied)};
+    case_count++;
+    if (problems == "")
+      $display("PASS %s", line);
+    else begin
+      case_failures++;
+      $display("FAIL %s%s", line, problems);
+    end
+  endtask
+
+  // the access at every fab_clk edge from four before the first fall to past the end bound
+  task automatic pulse_sweep(string what, bit write, logic [11:0] address, logic [31:0] wdata, pulse_t pulses[$]);
+    pulse_t last_pulse;
+    real rise_ns;
+    real end_ns;
+    real after_rise;
+    real last_error;
+    bit normal_seen;
+    bit error;
+    int errors;
+    int last;
+    end_ns = 18 * period_ns + 3 * fab_period_ns;
+    last_pulse = pulses[pulses.size() - 1];
+    rise_ns = (last_pulse.edges + 0.25) * period_ns + last_pulse.delay_ns + last_pulse.width_ns;
+    last = int'((rise_ns + end_ns) / fab_period_ns) + 2;
+    normal_seen = 0;
+    errors = 0;
+    last_error = 0;
+    for (int offset = 0; offset <= last; offset++) begin
+      pulse_case(what, write, address, wdata, pulses, offset, 0, normal_seen, after_rise, error);
+      if (error) begin
+        errors++;
+        last_error = after_rise;
+      end
+    end
+
+    // even the shortest pulse opens the window
+    case_count++;
+    if (errors == 0) begin
+      case_failures++;
+      $display("FAIL reset_pulses %s: no access ended with ERROR", what);
+    end
+    else
+      $display("PASS reset_pulses %s: %0d accesses ended with ERROR, the last started %0.3f ns after the rise, bound %0.3f ns", what, errors, last_error, end_ns);
+  endtask
+
+  // fabric and core resets together: accesses before the fall, then from the fabric release on
+  task automatic fabric_sweep(string what, bit write, logic [11:0] address, logic [31:0] wdata, real width_ns);
+    pulse_t pulses[$];
+    real after_rise;
+    bit normal_seen;
+    bit error;
+    int last;
+    pulses = '{'{6, 0.05, width_ns, 1}};
+    normal_seen = 0;
+    for (int offset = 0; offset < 6; offset++)
+      pulse_case(what, write, address, wdata, pulses, offset, 0, normal_seen, after_rise, error);
+    last = int'((18 * period_ns + 3 * fab_period_ns) / fab_period_ns) + 2;
+    for (int offset = 0; offset <= last; offset++) begin
+      pulse_case(what, write, address, wdata, pulses, offset, 1, normal_seen, after_rise, error);
+      if (after_rise > 18 * period_ns + 3 * fab_period_ns + fab_period_ns)
+        break;
+    end
+  endtask
+
+  // test mode: the pulse goes through the bypass, observed and not checked
+  task automatic test_mode_pulse(string what, real delay_ns, real width_ns);
+    longint reference;
+    realtime rise;
+    realtime last_error;
+    logic [31:0] data;
+    logic resp;
+    int errors;
+    int reads;
+    core_write(REG_CTRL, PULSE_CTRL);
+    @(negedge fab_clk);
+    reference = cycle;
+    test_mode = 1;
+    bus = {};
+    for (int i = 0; i < 16; i++)
+      bus.push_back(transfer(0, REG_CTRL));
+    fork
+      begin
+        wait_until_cycle(reference + 4);
+        #(delay_ns);
+        core_rst_n = 0;
+        #(width_ns);
+        core_rst_n = 1;
+        rise = $realtime;
+      end
+      ahb_run(1);
+    join
+    errors = 0;
+    reads = bus.size();
+    last_error = 0;
+    foreach (bus[i])
+      if (bus[i].resp === 1'b1) begin
+        errors++;
+        last_error = bus[i].start - rise;
+      end
+    wait_cycles(40);
+    ahb_read(REG_CTRL, data, resp);
+    test_mode = 0;
+    $display("NOTE reset_pulses test mode, %s: %0d of %0d CTRL reads ERROR%s, CTRL %h resp %b afterwards, so the core was %s",
+             what, errors, reads, errors > 0 ? $sformatf(" (the last started %0.3f ns after the rise)", last_error) : "",
+             data, resp, data === CTRL_RESET ? "reset" : "not reset");
+    if (data === CTRL_RESET)
+      model.reset();
+  endtask
+
+  task automatic test_reset_pulses();
+    int lengths[9] = '{1, 2, 3, 4, 5, 6, 7, 8, 40};
+    pulse_t singles[$];
+    pulse_t pulses[$];
+    string names[$];
+    channel.configure(9, 10, 0, 48);
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(80);
+
+    // single pulses, the fall 0.68 ns before a rising fab_clk edge
+    singles = '{'{9, 0.0, 0.4, 0}, '{9, 0.5, 0.9, 0}};
+    names = '{"0.4 ns pulse", "0.9 ns pulse over a core_clk edge"};
+    foreach (lengths[i]) begin
+      singles.push_back(pulse_t'{9, 0.0, lengths[i] * period_ns, 0});
+      names.push_back($sformatf("%0d-cycle reset", lengths[i]));
+    end
+    foreach (singles[i])
+      pulse_sweep({"write CTRL, ", names[i]}, 1, REG_CTRL, 32'h000000F1, '{singles[i]});
+    foreach (singles[i])
+      pulse_sweep({"read CTRL, ", names[i]}, 0, REG_CTRL, 0, '{singles[i]});
+
+    // the fall in the other phase, 1.93 ns before a rising fab_clk edge
+    pulse_sweep("write CTRL, 0.4 ns pulse, other phase", 1, REG_CTRL, 32'h000000F1, '{'{8, 0.0, 0.4, 0}});
+    pulse_sweep("write CTRL, 1-cycle reset, other phase", 1, REG_CTRL, 32'h000000F1, '{'{8, 0.0, period_ns, 0}});
+    pulse_sweep("write STEP, 0.4 ns pulse", 1, REG_STEP, 32'h00400040, '{'{9, 0.0, 0.4, 0}});
+    pulse_sweep("write STEP, 3-cycle reset", 1, REG_STEP, 32'h00400040, '{'{9, 0.0, 3 * period_ns, 0}});
+
+    // a second short pulse while the first one's hold runs
+    pulses = '{'{9, 0.0, 0.4, 0}, '{17, 0.0, 0.4, 0}};
+    pulse_sweep("write CTRL, two 0.4 ns pulses 8 cycles apart", 1, REG_CTRL, 32'h000000F1, pulses);
+    pulse_sweep("read CTRL, two 0.4 ns pulses 8 cycles apart", 0, REG_CTRL, 0, pulses);
+    pulses = '{'{9, 0.0, 0.4, 0}, '{21, 0.0, 2 * period_ns, 0}};
+    pulse_sweep("write CTRL, 0.4 ns pulse and a 2-cycle reset 12 cycles apart", 1, REG_CTRL, 32'h000000F1, pulses);
+
+    // fabric reset with the core reset
+    fabric_sweep("write CTRL, fabric reset with a 0.4 ns pulse", 1, REG_CTRL, 32'h000000F1, 0.4);
+    fabric_sweep("write CTRL, fabric and core resets together", 1, REG_CTRL, 32'h000000F1, -1);
+    fabric_sweep("read CTRL, fabric and core resets together", 0, REG_CTRL, 0, -1);
+
+    // scan bypass of the reset synchronizer, with no traffic
+    set_traffic(TRAFFIC_OFF);
+    wait_cycles(LATENCY + 80);
+    test_mode_pulse("0.4 ns pulse between core_clk edges", 0.0, 0.4);
+    test_mode_pulse("0.9 ns pulse over a core_clk edge", 0.5, 0.9);
+    core_reset(40);
+    wait_cycles(24);
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(150);
+
+    $display("reset_pulses: %0d cases, %0d passed, %0d failed", case_count, case_count - case_failures, case_failures);
+    if (case_failures != 0)
+      fail($sformatf("%0d of %0d reset pulse cases failed", case_failures, case_count));
+  endtask
+
   task automatic test_fabric_reset();
     logic resp;
     logic [31:0] data;
@@ -1205,7 +1569,8 @@ module mlsd_tb;
 
     // fabric and unmapped registers answer at once
     expect_quick(0, REG_ID, ID_VALUE, "ID");
-    expect_quick(0, 12'h020, 32'h0, "unmapped read");
+    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION");
+    expect_quick(0, 12'h024, 32'h0, "unmapped read");
     expect_quick(0, 12'h3F0, 32'h0, "unmapped read");
     expect_quick(0, 12'hFFC, 32'h0, "unmapped read");
     expect_quick(1, 12'h024, 32'h0, "unmapped write");
@@ -1213,12 +1578,12 @@ module mlsd_tb;
     expect_quick(1, REG_ID, 32'h0, "ID write");
     expect_quick(1, REG_APPLIED, 32'h0, "APPLIED write");
     expect_quick(1, REG_BEATS, 32'h0, "BEATS write");
-    expect_quick(1, REG_DROPS, 32'h0, "DROPS write");
-    expect_quick(1, REG_LATE, 32'h0, "LATE write");
     expect_quick(0, REG_ID, ID_VALUE, "ID after a write");
     expect_read(REG_APPLIED, last_applied, "APPLIED after a write to it");
-    expect_read(REG_DROPS, 32'h0, "DROPS after a write to it");
-    expect_read(REG_LATE, 32'h0, "LATE after a write to it");
+    clear_counter(REG_DROPS);
+    clear_counter(REG_LATE);
+    expect_read(REG_DROPS, 32'h0, "DROPS after a clear");
+    expect_read(REG_LATE, 32'h0, "LATE after a clear");
     expect_model_read(REG_COEF, "COEF after unmapped writes");
 
     // size and alignment
@@ -1231,7 +1596,7 @@ module mlsd_tb;
     expect_error(0, 12'h00A, "misaligned read");
     expect_error(1, 12'h009, "misaligned write");
     expect_error(1, 12'h00F, "misaligned write");
-    expect_error(0, 12'h023, "misaligned unmapped read");
+    expect_error(0, 12'h023, "misaligned REVISION read");
     expect_model_read(REG_COEF, "COEF after refused writes");
     expect_model_read(REG_CTRL, "CTRL after refused writes");
 
@@ -1310,16 +1675,477 @@ module mlsd_tb;
     wait_cycles(100);
   endtask
 
+  // clear with wait states, data ignored
+  task automatic clear_counter(logic [11:0] address, input bit aligned = 0);
+    logic resp;
+    ahb_write(address, 32'hFFFF_FFFF, resp, aligned);
+    if (resp !== 1'b0 || bus[0].waits == 0)
+      fail($sformatf("clear of 0x%03h gave resp %b after %0d wait states, expected OKAY after wait states", address, resp, bus[0].waits));
+    hand_over(address, 32'hFFFF_FFFF);
+  endtask
+
+  // drops, or late tails, of the staged beats from first up to last
+  function automatic int model_events(logic [11:0] address, longint first, longint last);
+    int count;
+    count = 0;
+    for (longint n = first; n <= last && n < model.next_stage; n++) begin
+      if (address == REG_DROPS && !model.started_of[n])
+        count++;
+      if (address == REG_LATE && n > 0 && model.started_of[n - 1] && model.cycle_of[n] - model.cycle_of[n - 1] > TAIL_LIMIT)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // the apply cycle, where beats in two cycles in a row pin it
+  function automatic longint apply_cycle(longint applied);
+    if (applied < 1 || applied >= model.beat_count())
+      return -1;
+    if (model.cycle_of[applied] - model.cycle_of[applied - 1] != 1)
+      return -1;
+    return model.cycle_of[applied - 1];
+  endfunction
+
+  // falling fab_clk edges fall in core cycles of one parity
+  task automatic find_fabric_parity();
+    @(negedge fab_clk);
+    fabric_parity = cycle % 2;
+  endtask
+
+  // waits for the falling fab_clk edge in core cycle start
+  task automatic wait_fabric_edge(longint start);
+    while (cycle < start)
+      @(negedge fab_clk);
+    if (cycle != start)
+      fail($sformatf("no falling fab_clk edge in cycle %0d", start));
+  endtask
+
+  task automatic play_script();
+    traffic_after = TRAFFIC_OFF;
+    set_traffic(TRAFFIC_SCRIPT);
+  endtask
+
+  // a drop, or a late tail, in the core cycle of the clear, followed by a read
+  // of the counter in the first fab_clk cycle after the write. The write starts
+  // clear_lead cycles ahead, and APPLIED corrects the lead until the cycles meet.
+  task automatic coincident_clear(logic [11:0] address, string what);
+    longint first;
+    longint target;
+    longint target_beat;
+    longint applied_cycle;
+    longint previous;
+    logic [31:0] data;
+    bit hit;
+    hit = 0;
+    for (int attempt = 0; attempt < 4 && !hit; attempt++) begin
+      set_traffic(TRAFFIC_OFF);
+      wait_cycles(80);
+      core_sync();
+      model.update(cycle, cycle);
+      previous = model.register_value(address);
+      first = cycle + 2;
+      target = address == REG_DROPS ? first + 64 : first + 60;
+      if ((target - clear_lead) % 2 != fabric_parity) begin
+        first++;
+        target++;
+      end
+      target_beat = model.beat_count() + (address == REG_DROPS ? 64 : 1);
+
+      // 64 starts and a drop, or one start and a late beat after 60 cycles
+      script_idle(first - cycle - 1);
+      if (address == REG_DROPS)
+        script_add(69);
+      else begin
+        script_add(1);
+        script_idle(59);
+        script_add(5);
+      end
+      play_script();
+
+      wait_fabric_edge(target - clear_lead);
+      bus = {transfer(1, address, 32'hFFFF_FFFF), transfer(0, address)};
+      ahb_run(1);
+      data = bus[1].rdata;
+      if (bus[0].resp !== 1'b0 || bus[0].waits == 0 || bus[1].resp !== 1'b0)
+        fail($sformatf("%s: clear and read gave resp %b after %0d wait states and %b", what, bus[0].resp, bus[0].waits, bus[1].resp));
+      wait_until_cycle(target + 8);
+      hand_over(address, 32'hFFFF_FFFF);
+      applied_cycle = apply_cycle(last_applied);
+      hit = applied_cycle == target;
+      $display("clear: %s, attempt %0d, lead %0d, APPLIED %0d, apply in cycle %0d, event in cycle %0d", what, attempt, clear_lead, last_applied, applied_cycle, target);
+      if (applied_cycle >= 0)
+        clear_lead += applied_cycle - target;
+      else if (last_applied <= target_beat)
+        clear_lead--;
+      else
+        clear_lead++;
+    end
+    if (!hit) begin
+      fail($sformatf("%s: no clear met its event in 4 attempts", what));
+      return;
+    end
+
+    // the event was made and is not counted, and the read saw the cleared count
+    wait_cycles(40);
+    model.update(cycle, cycle);
+    if (model_events(address, target_beat, target_beat) != 1)
+      fail($sformatf("%s: no event at beat %0d", what, target_beat));
+    if (previous == 0)
+      fail($sformatf("%s: counter already zero before the clear", what));
+    if (data !== 32'h0 || model.register_value(address) != 0)
+      fail($sformatf("%s: read in the first cycle after the clear gave %h, before it %0d, expected 0 (model %0d)", what, data, previous, model.register_value(address)));
+    expect_model_read(address, what);
+  endtask
+
+  // one drop and two late tails, the first after the idle time before
+  task automatic drop_and_late(output longint first);
+    core_sync();
+    first = model.beat_count();
+    script_add(66);
+    script_idle(60);
+    script_add(1);
+    play_script();
+    while (script_beat.size() > 0)
+      core_sync();
+    wait_cycles(LATENCY + 60);
+    model.update(cycle, cycle);
+    if (model_events(REG_DROPS, first, first + 66) != 1 || model_events(REG_LATE, first, first + 66) != 2)
+      fail("saturation stimulus did not give one drop and two late tails");
+  endtask
+
+  task automatic test_clear();
+    longint start;
+    longint window;
+    longint last_beat;
+    longint target;
+    longint drops_applied;
+    longint planned;
+    longint late_applied;
+    logic [31:0] data;
+    logic [31:0] previous_applied;
+    logic [31:0] coef_before;
+    logic resp;
+    channel.configure(11, 10, 0, 48);
+    core_write(REG_COEF, coef(8, 16, 0));
+    find_fabric_parity();
+
+    // bursts over the input rate with two drops each, and a late tail after every gap
+    core_sync();
+    for (int i = 0; i < 4; i++) begin
+      script_add(150);
+      script_idle(60);
+    end
+    script_add(20);
+    play_script();
+    start = cycle;
+    wait_until_cycle(start + 300);
+    clear_counter(REG_DROPS);
+    drops_applied = last_applied;
+    wait_until_cycle(start + 520);
+    clear_counter(REG_LATE);
+    late_applied = last_applied;
+    while (script_beat.size() > 0)
+      core_sync();
+    wait_cycles(LATENCY + 60);
+    model.update(cycle, cycle);
+    if (model_events(REG_DROPS, 0, drops_applied - 1) == 0 || model.drops == 0 || model.drops != model_events(REG_DROPS, drops_applied, model.beat_count()))
+      fail($sformatf("DROPS clear at beat %0d: %0d drops before, %0d after", drops_applied, model_events(REG_DROPS, 0, drops_applied - 1), model.drops));
+    if (model_events(REG_LATE, 0, late_applied - 1) == 0 || model.late == 0 || model.late != model_events(REG_LATE, late_applied, model.beat_count()))
+      fail($sformatf("LATE clear at beat %0d: %0d late tails before, %0d after", late_applied, model_events(REG_LATE, 0, late_applied - 1), model.late));
+    expect_model_read(REG_DROPS, "DROPS after a clear in mid-traffic");
+    expect_model_read(REG_LATE, "LATE after a clear in mid-traffic");
+    $display("clear: DROPS cleared at beat %0d, %0d drops since; LATE cleared at beat %0d, %0d late tails since", drops_applied, model.drops, late_applied, model.late);
+
+    // events in the cycle of the clear
+    coincident_clear(REG_DROPS, "drop at the DROPS clear");
+    coincident_clear(REG_LATE, "late tail at the LATE clear");
+
+    // writes to ID, BEATS and APPLIED change nothing
+    expect_quick(1, REG_ID, 32'h0, "ID write");
+    expect_quick(1, REG_BEATS, 32'h0, "BEATS write");
+    expect_quick(1, REG_APPLIED, 32'h0, "APPLIED write");
+    expect_read(REG_APPLIED, last_applied, "APPLIED after writes to read-only registers");
+    expect_model_read(REG_BEATS, "BEATS after writes to read-only registers");
+    expect_model_read(REG_DROPS, "DROPS after writes to read-only registers");
+    expect_model_read(REG_LATE, "LATE after writes to read-only registers");
+
+    // LATE clear waiting as the fabric enters reset
+    core_sync();
+    set_traffic(TRAFFIC_FULL);
+    wait_cycles(60);
+    previous_applied = last_applied;
+    fork
+      begin
+        bus = {transfer(1, REG_LATE, 32'hFFFF_FFFF)};
+        ahb_run();
+      end
+      begin
+        wait (write_pending);
+        @(negedge fab_clk);
+        @(negedge fab_clk);
+        fabric_reset_low(4);
+      end
+    join
+    wait_cycles(100);
+    ahb_read(REG_APPLIED, data, resp);
+    if (resp !== 1'b0 || $isunknown(data))
+      fail($sformatf("APPLIED after the interrupted clear gave %h resp %b", data, resp));
+    else if (data != previous_applied) begin
+      $display("clear: LATE clear cut by a fabric reset applied at beat %0d", data);
+      model.push_write(REG_LATE, 32'hFFFF_FFFF, data);
+      last_applied = data;
+    end
+    else
+      $display("clear: LATE clear cut by a fabric reset not applied");
+    write_pending = 0;
+    expect_model_read(REG_LATE, "LATE after the interrupted clear");
+
+    // DROPS clear on the beat at which an adaptation result takes effect
+    set_traffic(TRAFFIC_OFF);
+    wait_cycles(LATENCY + 10);
+    // A well above the channel's, so that the adaptation lowers it and COEF shows the result
+    core_write(REG_COEF, coef(15, 16, 0));
+    core_write(REG_STEP, 32'h00FF00FF);
+    core_write(REG_CTRL, 32'h00000071);
+    core_sync();
+    window = ((model.beat_count() + 127) / 128) * 128;
+    for (planned = model.beat_count(); planned < window + 128; planned++) begin
+      script_add(1);
+      if (script_beat.size() % 65 == 64)
+        script_idle(1);
+    end
+    last_beat = cycle + script_beat.size();
+    script_idle(30);
+    script_add(12);
+    play_script();
+    target = last_beat + 15;
+    wait_fabric_edge(target - clear_lead - ((target - clear_lead) % 2 != fabric_parity ? 1 : 0));
+    coef_before = model.register_value(REG_COEF);
+    clear_counter(REG_DROPS, 1);
+    if (last_applied != window + 128)
+      fail($sformatf("DROPS clear applied at beat %0d, planned beat %0d with the result of window %0d", last_applied, window + 128, window));
+    while (script_beat.size() > 0)
+      core_sync();
+    wait_cycles(LATENCY + 60);
+    model.update(cycle, cycle);
+    if (model.adapted_windows == 0 || model.cancellations != 0 || model.adaptations[0].beat != window || model.register_value(REG_COEF) == coef_before)
+      fail($sformatf("adaptation of window %0d: %0d adapted, %0d cancelled, COEF %h before and %h after", window, model.adapted_windows, model.cancellations, coef_before, model.register_value(REG_COEF)));
+    expect_model_read(REG_COEF, "COEF after a clear with an adaptation result");
+    expect_model_read(REG_DROPS, "DROPS after a clear with an adaptation result");
+    expect_read(REG_APPLIED, window + 128, "APPLIED after a clear with an adaptation result");
+
+    // DROPS clear waiting as the core enters reset
+    core_sync();
+    set_traffic(TRAFFIC_EVERY);
+    wait_cycles(150);
+    model.update(cycle, cycle);
+    if (model.drops == 0)
+      fail("no drops before the core reset");
+    fork
+      begin
+        bus = {transfer(1, REG_DROPS, 32'hFFFF_FFFF)};
+        ahb_run();
+      end
+      begin
+        wait (write_pending);
+        core_sync();
+        core_reset_fall();
+      end
+    join
+    if (bus[0].resp !== 1'b1)
+      fail($sformatf("DROPS clear waiting at the core reset gave resp %b, expected ERROR", bus[0].resp));
+    write_pending = 0;
+    wait_cycles(10);
+    ahb_write(REG_DROPS, 32'hFFFF_FFFF, resp);
+    if (resp !== 1'b1)
+      fail($sformatf("DROPS clear in core reset gave resp %b", resp));
+    write_pending = 0;
+    ahb_write(REG_BEATS, 32'h0, resp);
+    if (resp !== 1'b1)
+      fail($sformatf("BEATS write in core reset gave resp %b", resp));
+    wait_cycles(10);
+    core_reset_rise();
+    wait_cycles(24);
+    expect_defaults("registers after a clear cut by a core reset");
+    wait_cycles(100);
+  endtask
+
+  // the two-cycle ERROR, with hrdata 0 for a read
+  task automatic expect_revision_error(bit write, logic [11:0] address, logic [2:0] size, string what);
+    expect_error(write, address, what, size);
+    if (!write && bus[0].rdata !== 32'h0)
+      fail($sformatf("%s: 0x%03h size %0d gave hrdata %h with ERROR", what, address, size, bus[0].rdata));
+  endtask
+
+  // fabric registers answer with no wait state and core registers may wait, unless the core is down
+  task automatic check_sequence(string what, bit core_down = 0);
+    logic [31:0] expected;
+    bit fabric;
+    model.update(cycle, cycle);
+    foreach (bus[i]) begin
+      expected = bus[i].write ? 32'h0 : model.register_value(bus[i].address);
+      fabric = bus[i].address == REG_ID || bus[i].address == REG_REVISION || bus[i].address >= 12'h024;
+      if (bus[i].size != WORD || bus[i].address[1:0] != 0 || (core_down && !fabric)) begin
+        if (bus[i].resp !== 1'b1 || bus[i].waits != 1 || (!bus[i].write && bus[i].rdata !== 32'h0))
+          fail($sformatf("%s: transfer %0d, %s 0x%03h size %0d gave %h resp %b after %0d wait states, expected the two-cycle ERROR",
+                         what, i, bus[i].write ? "write" : "read", bus[i].address, bus[i].size, bus[i].rdata, bus[i].resp, bus[i].waits));
+        continue;
+      end
+      if (bus[i].resp !== 1'b0 || (fabric && bus[i].waits != 0) || (!bus[i].write && bus[i].rdata !== expected))
+        fail($sformatf("%s: transfer %0d, %s 0x%03h gave %h resp %b after %0d wait states, expected %h OKAY",
+                       what, i, bus[i].write ? "write" : "read", bus[i].address, bus[i].rdata, bus[i].resp, bus[i].waits, expected));
+    end
+  endtask
+
+  task automatic test_revision();
+    logic [11:0] unmapped[$];
+    realtime released;
+    core_write(REG_COEF, coef(6, 18, -4));
+    core_write(REG_STEP, 32'h00300030);
+    core_sync();
+    set_traffic(TRAFFIC_NOMINAL);
+
+    // only a word read at 0x020 answers
+    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION word read");
+    for (int size = 0; size < 8; size++)
+      if (size != WORD)
+        expect_revision_error(0, REG_REVISION, size, "REVISION read of a wrong size");
+    for (int offset = 1; offset < 4; offset++)
+      expect_revision_error(0, REG_REVISION + offset, WORD, "misaligned REVISION read");
+    expect_revision_error(0, 12'h021, 3'd0, "misaligned REVISION byte read");
+    expect_revision_error(0, 12'h022, 3'd1, "misaligned REVISION halfword read");
+    expect_revision_error(0, 12'h023, 3'd0, "misaligned REVISION byte read");
+    expect_revision_error(1, REG_REVISION, 3'd1, "REVISION halfword write");
+    expect_revision_error(1, 12'h022, WORD, "misaligned REVISION write");
+    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION after refused accesses");
+
+    // writes to REVISION change nothing
+    bus = {transfer(1, REG_REVISION, 32'hFFFF_FFFF), transfer(0, REG_REVISION), transfer(1, REG_REVISION, 32'h0000_0105), transfer(0, REG_REVISION)};
+    ahb_run();
+    check_sequence("REVISION write and read back to back");
+    expect_quick(1, REG_REVISION, 32'h0, "REVISION write");
+    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION after a write");
+    expect_read(REG_APPLIED, last_applied, "APPLIED after REVISION writes");
+    expect_model_read(REG_CTRL, "CTRL after REVISION writes");
+    expect_model_read(REG_COEF, "COEF after REVISION writes");
+    expect_model_read(REG_STEP, "STEP after REVISION writes");
+
+    // one address bit away from a register, and the top of the map
+    unmapped = {12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h060, 12'h080, 12'h0A0,
+                12'h100, 12'h120, 12'h200, 12'h220, 12'h400, 12'h420, 12'h800, 12'h820, 12'hFE0, 12'hFFC};
+    foreach (unmapped[i])
+      expect_quick(0, unmapped[i], 32'h0, "unmapped read");
+    bus = {};
+    foreach (unmapped[i])
+      bus.push_back(transfer(1, unmapped[i], 32'hFFFF_FFFF));
+    bus.push_back(transfer(0, REG_REVISION));
+    bus.push_back(transfer(0, REG_ID));
+    ahb_run();
+    check_sequence("unmapped writes back to back");
+    expect_read(REG_APPLIED, last_applied, "APPLIED after unmapped writes");
+    expect_model_read(REG_CTRL, "CTRL after unmapped writes");
+    expect_model_read(REG_COEF, "COEF after unmapped writes");
+    expect_model_read(REG_STEP, "STEP after unmapped writes");
+
+    // back to back with ID and core registers
+    bus = {transfer(0, REG_REVISION), transfer(0, REG_ID), transfer(0, REG_REVISION), transfer(0, REG_CTRL),
+           transfer(0, REG_REVISION), transfer(0, REG_COEF), transfer(0, REG_REVISION, 0, WORD, SEQ), transfer(0, REG_ID),
+           transfer(0, REG_STEP), transfer(0, REG_REVISION), transfer(0, 12'h024), transfer(0, REG_REVISION)};
+    ahb_run();
+    check_sequence("REVISION back to back");
+
+    // at the first rising fab_clk edge after a fabric reset
+    fabric_reset_low(4);
+    released = $realtime;
+    bus = {transfer(0, REG_REVISION), transfer(0, REG_CTRL), transfer(0, REG_REVISION)};
+    ahb_run(1);
+    if (bus[0].start < released || bus[0].start - released > fab_period_ns)
+      fail($sformatf("REVISION read after a fabric reset started %0.3f ns after the release", bus[0].start - released));
+    check_sequence("REVISION after a fabric reset");
+
+    // in core reset, also behind core-register ERRORs
+    core_sync();
+    core_reset_fall();
+    wait_cycles(20);
+    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION in core reset");
+    bus = {transfer(0, REG_CTRL), transfer(0, REG_REVISION), transfer(1, REG_COEF, coef(4, 4, 4)), transfer(0, REG_REVISION),
+           transfer(0, REG_ID), transfer(0, REG_REVISION), transfer(0, REG_BEATS), transfer(0, REG_REVISION, 0, 3'd1),
+           transfer(0, REG_REVISION), transfer(1, REG_REVISION, 32'hFFFF_FFFF), transfer(0, REG_REVISION)};
+    ahb_run();
+    write_pending = 0;
+    check_sequence("REVISION in core reset", 1);
+
+    // REVISION in the second ERROR cycle at the release
+    wait_cycles(10);
+    @(negedge fab_clk);
+    bus = {transfer(0, REG_CTRL), transfer(0, REG_REVISION), transfer(0, REG_ID), transfer(0, REG_REVISION)};
+    core_reset_rise();
+    ahb_run(1);
+    if (bus[0].start < core_rise_time || bus[0].start - core_rise_time > fab_period_ns)
+      fail($sformatf("CTRL read at the core release started %0.3f ns after the release", bus[0].start - core_rise_time));
+    check_sequence("REVISION at the core release", 1);
+    wait_cycles(30);
+    expect_defaults("registers after a core reset with REVISION reads");
+    expect_quick(0, REG_REVISION, REVISION_VALUE, "REVISION after a core reset");
+    wait_cycles(20);
+  endtask
+
+  // counters at the limit, run only from tb/saturation/saturation_tb.sv, which makes the deposit
+  task automatic test_saturation();
+    longint first;
+    channel.configure(11, 10, 0, 48);
+    find_fabric_parity();
+
+    // one window ahead, whose tail comes late with the first beat after the deposit
+    core_sync();
+    script_add(1);
+    play_script();
+    while (script_beat.size() > 0)
+      core_sync();
+
+    // counters deposited at the limit between two beats, with no traffic
+    set_traffic(TRAFFIC_OFF);
+    wait_cycles(LATENCY + 70);
+    model.update(cycle, cycle);
+    if (model.next_stage != model.beat_count() || model.writes.size() != 0)
+      fail("model not settled before the deposit");
+    deposit_wanted = 1;
+    wait (deposited);
+    model.set_count(REG_DROPS, 64'hFFFF_FFFF);
+    model.set_count(REG_LATE, 64'hFFFF_FFFF);
+    wait_cycles(40);
+    expect_read(REG_DROPS, 32'hFFFF_FFFF, "DROPS at the limit");
+    expect_read(REG_LATE, 32'hFFFF_FFFF, "LATE at the limit");
+    drop_and_late(first);
+    expect_read(REG_DROPS, 32'hFFFF_FFFF, "DROPS held at the limit");
+    expect_read(REG_LATE, 32'hFFFF_FFFF, "LATE held at the limit");
+    expect_model_read(REG_DROPS, "DROPS held at the limit");
+    clear_counter(REG_DROPS);
+    clear_counter(REG_LATE);
+    expect_read(REG_DROPS, 32'h0, "DROPS cleared from the limit");
+    expect_read(REG_LATE, 32'h0, "LATE cleared from the limit");
+    drop_and_late(first);
+    expect_read(REG_DROPS, 32'h1, "DROPS counting after the limit");
+    expect_read(REG_LATE, 32'h2, "LATE counting after the limit");
+    expect_model_read(REG_LATE, "LATE counting after the limit");
+  endtask
+
   initial begin
     failures = 0;
+    case_count = 0;
+    case_failures = 0;
     cycle = 0;
     check_from = NEVER;
     compared_through = 0;
     accept_cycle = NEVER;
     write_pending = 0;
+    deposit_wanted = 0;
+    deposited = 0;
     write_issue_cycle = 0;
     write_issue_beats = 0;
     last_applied = 0;
+    clear_lead = 6;
+    fabric_parity = 0;
     monitor_data = 0;
     monitor_read = 0;
     monitor_error = 0;
@@ -1353,6 +2179,8 @@ module mlsd_tb;
     test_mode = 0;
     scan_in = '0;
     watchdog_ns = 12000.0;
+    if (test_name == "reset_pulses")
+      watchdog_ns = 400000.0;
     fork
       begin
         #(watchdog_ns);
@@ -1372,10 +2200,16 @@ module mlsd_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
-      "ahb": test_ahb();
+      "ahb": begin
+        test_ahb();
+        test_clear();
+        test_revision();
+      end
       "noise": test_noise();
       "ties": test_ties();
       "residual": test_residual();
+      "saturation": test_saturation();
+      "reset_pulses": test_reset_pulses();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

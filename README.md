@@ -12,54 +12,44 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-Release 1.4 is commit e090fa9; the commits after it change only the run
-records and this file. It adds REVISION at 0x020, a read-only constant of the fabric
-domain that reads 0x00000104 (major 1, minor 4) and answers at once, also in
-a core reset, so that a driver can tell the release; releases 1.0 to 1.3
-read 0 there (doc/interface.rst, Registers). It is the first metal-only
-change: eco/revision.tcl takes 11 spare cells of release 1.3's changed top
-into use for the read decode and an OR2 at the D pin of each hrdata bit that
-reads 1, and adds, removes, resizes and moves no cell, fill included, so the
-base layers are release 1.3's. The tile is release 1.3's spared tile. The
-RTL, document, bench and configuration changes are eco/revision.patch,
-applied after the two earlier patches, and `make signoff`, `make views` and
-`make release` build release 1.4 (`make signoff ECO=reset_hold` still
-gives release 1.3). Run S7 recorded the change. The release run, `make
-release` from a clean clone of e090fa9 as one uninterrupted run of 135
-minutes (run R5), gave SIGNOFF PASS with the release bars for the spared
-tile and for the changed top: the frozen check kept ports, pins, pin order,
-outline, placement and base layers with 0 changes, the goals held (0 cells
-added, removed, resized and moved, 41 nets rerouted against at most 45), and
-every check of the project's own passed; the bump step stays open on VSS as
-listed in signoff/pending. The figures below come from run R5, which matched
-the record of run S7 (runs/eco_revision.rst).
+The source holds the function of release 1.4: the changes of releases 1.2
+to 1.4, made as ECOs on the routed top, are merged into its RTL, model,
+documents, configurations and testbench, and REVISION reads 0x00000200 for
+release 2.0 (doc/interface.rst, Registers). Release 2.0 is a respin of both
+levels from this source that cuts the tile's power. It is in work and not yet
+signed off, so the targets below are still those of release 1.4, from run R5
+at commit e090fa9. The merge was checked by the sign-off command's lock,
+design and bench checks, the saturated-counter run and the reset-pulse run on
+the source (run M1, runs/source_merge.rst).
 
-Release 1.3 is commit d1f238f, and `make signoff ECO=reset_hold` still
-builds it. A core-register write that is in the
+Release 1.4 is commit e090fa9. It adds REVISION at 0x020, a read-only
+constant of the fabric domain that reads 0x00000104 there, made in metal
+alone from 11 spare cells of release 1.3's changed top. A checkout of that
+commit still builds and signs it off with `make signoff`, which makes the
+change's copy beside the checkout (`make signoff ECO=reset_hold` there gives
+release 1.3, and `ECO=counter_clear` release 1.2). Its lock, design and bench
+checks were run once more in that copy against the current locked limits and
+testbench, and passed (run M1). The release run, `make release` from a clean
+clone of e090fa9 as one uninterrupted run of 135 minutes (run R5), gave
+SIGNOFF PASS with the release bars for the spared tile and for the changed
+top: the frozen check kept ports, pins, pin order, outline, placement and
+base layers with 0 changes, the goals held (0 cells added, removed, resized
+and moved, 41 nets rerouted against at most 45), and every check of the
+project's own passed; the bump step stays open on VSS as listed in
+signoff/pending (runs/eco_revision.rst).
+
+Release 1.3 is commit d1f238f. A core-register write that is in the
 handshake when a core reset begins is never applied after that reset, for a
-reset of any length: the core takes no write for eleven core cycles after
-its internal reset is released, and then none until the fabric's request has
-fallen, and the ERROR window after a core reset now ends at most 18 core_clk
-plus 3 fab_clk cycles after core_rst_n rises (doc/interface.rst, Access
-timing around resets). This closes C1 of the design review. The fix is an
-all-layer ECO on release 1.2's changed routed top (commit 17dadc8): the RTL,
-document, testbench and configuration changes are eco/reset_hold.patch,
-applied after eco/counter_clear.patch, and eco/reset_hold.tcl makes the
-gate-level change on the routed database, 19 new cells in fill and 9 new
-scan flops, with no start cell moved (eco/README.rst). The same respin puts
-spare cells into both levels, so that the next fix can be made in metal
-alone: 12 groups of 16 cells in the tile, by a stage of its own on release
-1.0's routed tile, and 68 in the top, 4,160 cells in all, 0.55% of the
-chip's cell area (doc/plan.rst, Spare cells). The tile keeps its pins,
-abstract and function. `make signoff ECO=counter_clear` still builds and
-signs off release 1.2. The release run, `make release` from a clean clone of
-d1f238f as one uninterrupted run of 118 minutes (run R4), gave SIGNOFF PASS
-with the release bars for the spared tile and for the changed top, and every
-check of the project's own passed; the bump step stays open on VSS as listed
-in signoff/pending. Run R4 matched the record of run S6;
-both are in runs/.
+reset of any length, and the ERROR window after a core reset ends at most 18
+core_clk plus 3 fab_clk cycles after core_rst_n rises (doc/interface.rst,
+Access timing around resets). It also put spare cells into both levels, 4,160
+cells in all. Its release run R4 gave SIGNOFF PASS with the release bars at
+both levels.
 
 ## Targets
+
+Release 1.4's figures, from run R5 at commit e090fa9; release 2.0 is not yet
+measured.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,6 +79,15 @@ both are in runs/.
 | sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS with the release bars | R5 |
 
 ## Closed and open
+
+Closed in the source for release 2.0:
+
+- The changes of releases 1.2 to 1.4 are in the source, so the root builds
+  release 1.4's function from its RTL, and the testbench files equal the
+  locked ones (run M1). REVISION reads 0x00000200. The saturated-counter and
+  reset-pulse runs are runs of the source (`make saturation`, `make
+  bench-resets`), and the own check of the reset-pulse run no longer remakes
+  a change's copy, which had emptied the copy's runs/signoff.csv (run S6).
 
 Closed in release 1.4:
 
@@ -159,14 +158,16 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- The REVISION decode takes its gates from the two groups by one centre, so
-  its chain crosses between them four times, and one NOR2xp33 drives about
-  30 um at 293 ps of slew (design review, V12). The bench's REVISION checks
+- Release 2.0, the respin of both levels from the source with the tile's
+  power cut by a fifth (at most 10.96 mW against release 1.4's 13.70 mW) and
+  spare groups placed with the design, is in work. Until it is signed off,
+  the source's layouts are unmeasured and the targets above are release
+  1.4's.
+- In release 1.4 the REVISION decode takes its gates from the two groups by
+  one centre, so its chain crosses between them four times, and one NOR2xp33
+  drives about 30 um at 293 ps of slew (design review, V12). Release 2.0
+  builds REVISION from its RTL. The bench's REVISION checks
   tell release 1.3 apart only by the value (testbench notes, Known misses).
-- The own check of the reset-pulse run makes the change's copy again, which
-  empties the copy's runs/signoff.csv that a recording run has just written:
-  a record's rows are taken from the copy before the own checks run, or from
-  its report.json (run S6).
 - The end bound of the ERROR window is derived from the constraints' bounds
   on the core_rst_n path and the core-up crossing; no run simulates those
   delays (design review, R6). The reset_pulses run uses one seed, one clock
@@ -209,7 +210,8 @@ core 1.08 um inside it, and the tile is 72.576 x 114.48 um, 8,308.5 um2, of
 which its 4,756 um2 of cells after the scan swap fill 58% of the core
 (Saintes-MLSD specification, Floorplan). After the freeze an RTL change needs a reason
 from a report, a review or a failing test. After a release a change is made
-as an ECO (eco/README.rst), and the release's RTL stays as it is.
+as an ECO (eco/README.rst), and the release's RTL stays as it is, or in a
+respin of both levels from the source, as release 2.0 is.
 
 ## Layout of the repository
 
@@ -238,17 +240,17 @@ files into build/.
 | command | result |
 |---|---|
 | `make` | both levels placed |
-| `make gds-tile gds-top` | both levels of the release routed, repaired by the ECO stage and streamed |
-| `make eco-change eco-gds` | the release's routed top changed by the latest ECO (eco/README.rst) and streamed |
-| `make views` | the hand-off views of the tile and of the changed top (the integration notes) |
-| `make signoff` | the whole sign-off of the spared tile and of the changed top in the change's copy, the changed top's drop with bumps at 124.416 um, then the project's own checks on the changed top and the spared tile: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs, the saturated-counter run and the reset-pulse run |
-| `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to the copy's runs/signoff.csv, whose rows are then committed here |
+| `make gds-tile gds-top` | both levels routed, repaired by the ECO stage and streamed |
+| `make views` | the hand-off views of both levels (the integration notes) |
+| `make signoff` | the whole sign-off of the tile and of the top, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs of both routed levels, the saturated-counter run and the reset-pulse run |
+| `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to runs/signoff.csv |
 | `make release` | the same with the release bars, against that record |
-| `signoff run signoff/mlsd.toml` | the release's top signed off by itself |
-| `make pictures` | the layout pictures in doc/images, the top as changed |
-| `make eco-copy ECO=NAME` | the patches up to a change applied to a copy beside the checkout (eco/) |
-| `make signoff ECO=reset_hold` | release 1.3's sign-off, the write hold on the spared tile |
-| `make signoff ECO=counter_clear` | release 1.2's sign-off, the changed top on release 1.0's tile |
+| `make saturation`, `make bench-resets` | the saturated-counter run and the reset-pulse run, outside the sign-off bench |
+| `make pictures` | the layout pictures in doc/images |
+| `make signoff ECO=NAME` | a later change, eco/NAME.patch and eco/NAME.tcl, built on the routed top and signed off in its copy (eco/README.rst) |
+
+Release 1.4 is built from its own commit: `git checkout e090fa9`, then
+`make signoff`, or `make release` for the release bars.
 
 ## Test
 
@@ -258,9 +260,7 @@ The test command, which CI runs on a clean clone:
 
 It runs the sign-off checks lock, design, bench, coverage and mutants at both
 levels, the tile's flow through placement with its gates, the equivalence
-proof of the placed tile netlist, the early sign-off of both levels, and the
-floorplan check. It also applies the changes' patches to a copy beside the
-checkout and runs its lock, design and bench checks, the saturated-counter
-run and the reset-pulse run there, and closes with a count of passed and
-failed steps. The top's bench and mutants, half of the time, run beside the
-other steps, which run in turn.
+proof of the placed tile netlist, the early sign-off of both levels, the
+floorplan check, the saturated-counter run and the reset-pulse run, and
+closes with a count of passed and failed steps. The top's bench and mutants,
+half of the time, run beside the other steps, which run in turn.
