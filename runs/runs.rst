@@ -370,3 +370,15 @@ and fill.
      - tile 32,863 synthesized; top 8,989 synthesized, 20,099 placed with 11 spares in use and 1,077 unused
      - tile 5,191.8; top 2,925.9 with the spares
      - ``eco_revision.rst``
+   * - M1
+     - both
+     - 65918c1
+     - the source with releases 1.2 to 1.4 merged: lock, design and bench at the root with the locked testbench, the saturated-counter and reset-pulse runs; release 1.4's lock, design and bench checks in its copy at e090fa9 beside the new lock
+     - not built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``source_merge.rst``
