@@ -465,7 +465,7 @@ critical paths.
 Both units are built from RVT and LVT cells as synthesis and timing repair
 choose them, and SLVT is barred in every stage at both levels. No unit is held
 to LVT, because timing is met with the mix (tile setup slack +62.5 ps at SS,
-run S1) and an LVT cell leaks more than the RVT cell it replaces. Synthesis
+run S1). Synthesis
 gives LVT to 22% of the candidate units' cells and 18% of the ACS cells, and
 the repair in placement and routing raises both shares to those below (the
 routed tile of run S1, with cells counted as under Sizes).
@@ -649,9 +649,11 @@ centred on the die.
 
 A tile draws 13.7 mW in the testbench's sustained workload (run S1), and the
 whole detector 240.9 mW with its 16 tiles (run R1). This is above the first
-plan's figure of about 8 mW, which was made for a tile of about 26,000 cells,
-because the routed tile has 37,919 cells, 28% of them LVT, which leak more
-than RVT (Units and sizes). The M5 pitch was set from the placed tile's own
+plan's figure of about 8 mW, which was made for a tile of about 26,000 cells.
+Leakage explains none of the gap: it is 0.01 mW of the tile's 13.7 mW, and
+the power is dynamic, half of it in the tile's 6,550 flops (run record Power
+by class and unit, run R5). Power describes where it goes and how release
+2.0 cuts it. The M5 pitch was set from the placed tile's own
 analysis at 12.7 mW (run T1), and the routed tile's static drop at 13.7 mW is
 0.71% (run S1).
 
