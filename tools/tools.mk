@@ -13,6 +13,8 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 # simulation
 SIM = poppy
 SIM_RUN = $(SIM) sim
+# toggles and high time of every net below one scope, unpacked arrays too, as a SAIF file
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) +vcd_arrays
 
 # equivalence
 EQUIV = eqcheck
