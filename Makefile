@@ -79,6 +79,7 @@ include tools/equiv.mk
 
 -include flow/top.mk
 -include flow/views.mk
+-include flow/power.mk
 
 # continuous integration: each step runs, the failures are counted. The top's bench and mutants
 # take half of the time on a few cores, so they run beside the other steps, which share builds and

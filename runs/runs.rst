@@ -382,3 +382,15 @@ and fill.
      - 
      - 
      - ``source_merge.rst``
+   * - W1
+     - mlsd_tile
+     - e090fa9
+     - power estimate before routing calibrated on release 1.4's tile of run R5 against its sign-off's 13.6997 mW: 13.829 mW at placement (+0.9%), 13.872 at the clock tree (+1.3%), 13.931 routed with the flow's SPEF (+1.7%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_estimate.rst``, ``power_r5.rst``
