@@ -613,3 +613,127 @@ except V12, which is listed.
      - The list is in the tools folder, which the CI script reads; a
        missing list or program fails CI.
      - CI
+
+Review of the release 2.0 power plan
+------------------------------------
+
+Release 2.0 cuts the tile's power by a fifth in a respin of both levels
+(specification, Power). The Power section was reviewed before any RTL or
+flow change, with the requirements and the specification alone. The reviewer
+recomputed the breakdown, the savings and the spare cells' reach, and worked
+the sample gate through consecutive strobes, a warm and a tail on one beat,
+the first cycle after reset, drops, late tails and idle cycles, the survivors
+in place through back-to-back windows, a window after a drop and a reset in
+mid-window, and the output gate through readouts of two engines in
+consecutive cycles. These were found correct. The faults below were fixed in
+the specification. The reviewed section held the packed candidates in
+reserve; finding W8 showed the reserve understated, a trial at placement
+confirmed it, and the packed form became a change. The RTL review follows the
+RTL.
+
+Two findings of the review of release 1.4 carry over: the specification gave
+the tile's power above its first estimate to the leakage of LVT cells, which
+the sign-off's 0.01 mW of leakage refutes (W11), and the REVISION decode of
+release 1.4 took its gates from spare cells with one weak driver (V12), which
+release 2.0 builds from its RTL (W12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The top's spare groups stood on the spine and the south strip only,
+       and a top cell in the lower row's middle channel at (336.5, 86.0) um
+       lay 82.2 um from the nearest group, over the 80 um reach.
+     - moderate
+     - Each lower-row channel that holds top cells gets a group at its
+       mid-height; the floorplan check measures the reach over the placed
+       top cells.
+     - own floorplan check of the top
+   * - W2
+     - The spine's reach, 79.39 um to a group's centre, left 0.6 um for a
+       group that is 6.64 um long; a fix at the far cell of a group reaches
+       81.8 um.
+     - minor
+     - Ten groups on the spine, 78.8 um to the farthest cell; reach measured
+       to a group's farthest cell.
+     - own floorplan check of the top
+   * - W3
+     - The top's own power had two baselines, 20.85 mW (run R5) and
+       21.7 mW (run R1), and against R1 the top already missed its 21.6 mW
+       goal.
+     - moderate
+     - The specification names run R5 as the baseline, says why R1 differs,
+       and the top's own power is measured again on the rebuilt top.
+     - the top's goal on its own power
+   * - W4
+     - The tile's gated groups change its clock insertion delay, and the top's
+       tree balances its spine ranks against that delay; with the old top's
+       tree, hold fails at FF on the tile inputs.
+     - moderate
+     - The top's tree is built again on release 2.0's tile views, and hold at
+       the tile inputs is signed off again at FF. The tile's tree keeps its
+       settings.
+     - the top's sign-off, flat timing at FF
+   * - W5
+     - The sample gate's saving left out the D-pin power that the gated edge
+       flops keep, since the spine still changes every beat: 1.14 mW, not
+       1.2 mW.
+     - minor
+     - Figure restated.
+     - the power estimate at placement
+   * - W6
+     - The layout repair cells' 1.13 mW was itemised as 0.89 mW.
+     - minor
+     - The specification gives the split (setup 0.79, remapped gates 0.19,
+       hold 0.10, ports 0.06 mW).
+     - run record Power by class and unit (run R5)
+   * - W7
+     - "An engine is busy in 90% of cycles" fits neither the sustained rate
+       (100%) nor the nominal rate (84%).
+     - minor
+     - Corrected: at the sustained rate an engine holds a window for 65 of
+       every 65 cycles, and finer gates would gain at most one idle cycle.
+     - the specification
+   * - W8
+     - At most two candidate metrics of a predecessor and decision lie below
+       63, for adjacent next states, so the packed form needs far fewer bits
+       than the 20 held in reserve, and saves about 0.8 mW, not 0.3 mW.
+     - minor
+     - Packed candidates of 15 bits became a change (576 flops fewer).
+     - the locked bench, bit-exact; the power estimate at placement
+   * - W9
+     - The survivors' write multiplexer could be read as a 2:1 select after
+       the four-way select, in the ACS loop, and its cells were given as
+       about 0.
+     - minor
+     - The written column's decision enters the data side of the four-way
+       select as a constant; about 300 cells a tile.
+     - placed timing of the loop; the RTL review
+   * - W10
+     - The specification said every core flop takes reset while the hazards
+       relied on datapath flops without reset; the tile's edge register was
+       called the sample input register, a name of the top's; nothing said
+       that the strobe and reset edge flops stay off the new gate.
+     - minor
+     - Core reset states that datapath flops have no reset; the tile's is the
+       sample edge register; strobe and reset edge flops stay ungated.
+     - the specification; the four-state check
+   * - W11
+     - The specification put the tile's power above its first estimate down
+       to the leakage of LVT cells; the sign-off gives 0.01 mW of leakage in
+       13.7 mW.
+     - minor
+     - Withdrawn; the tile's power is dynamic, half of it in its flops.
+     - run record Power by class and unit (run R5)
+   * - W12
+     - Release 1.4's REVISION decode drives about 30 um from a NOR2xp33 at
+       293 ps of slew (V12).
+     - minor
+     - Release 2.0 builds REVISION from its RTL, in the slave's read decode.
+     - the ahb run; ``electrical`` of the sign-off

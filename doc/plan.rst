@@ -322,9 +322,10 @@ Core reset
 core_rst_n is asynchronous. It clears a two-flop synchronizer at once, and two
 ordinary flops follow, so the internal core reset is asserted and released
 synchronously to ``core_clk`` even when core_rst_n falls at any point of the
-cycle. A fall shorter than a cycle is still caught. Every core flop takes the
-internal reset through its D logic, since ASAP7's scan flops have no
-asynchronous reset.
+cycle. A fall shorter than a cycle is still caught. Every core control flop
+takes the internal reset through its D logic, since ASAP7's scan flops have
+no asynchronous reset. Datapath flops (samples, metrics, products, survivors)
+have no reset, and valid flags make their contents unused until written.
 
 The internal reset is asserted from the second rising edge after core_rst_n
 falls, and ``fec_valid`` is low from the third. When core_rst_n rises at least a setup time before a rising edge E1,
@@ -767,6 +768,211 @@ tile       12      192    24      21.5         0.42% of 5,170 um2
 top        68      1,088  136     121.9        4.35% of the top's own 2,804 um2
 chip       260     4,160  520     466.3        0.55% of 85,529 um2
 =========  ======  =====  ======  ===========  =================================
+
+Power
+-----
+
+Release 1.4's tile draws 13.70 mW in the bench's sustained workload (run
+R5), and the lane 240.05 mW, 219.20 mW of it in the 16 tiles and 20.85 mW in
+the top's own cells. Release 2.0 cuts the tile to at most 10.96 mW, a fifth
+less, with the same function, latency, ports and outline. The top's goals
+follow from it: at most 197 mW for the lane, and at most 21.6 mW for the
+top's own cells. These figures are the sign-off's, at the typical corner on
+the activity of the bench's workload run, over the whole run. Release 1.0's
+240.9 mW (run R1) was the same measure on another layout of the top, with
+0.85 mW more in its own cells; the top is built again in release 2.0, so its
+own figure is measured again there.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tile's power is dynamic: internal 8.13 mW, switching 5.56 mW and leakage
+0.01 mW. The flops take 6.82 mW, the other cells 4.81 mW and the clock tree
+2.07 mW (run record Power by class and unit (run R5)). A flop that is clocked
+in every cycle takes 1.0 to 1.2 uW of internal power, most of it at its
+clock pin, and 0.12 to 0.27 uW of switching power at its output. A flop under
+a gate that is rarely open still takes 0.22 uW when its D pin follows a bus
+that changes in every cycle, as the sample store's slots do.
+
+=============================================  ======  =======
+unit                                           flops   mW
+=============================================  ======  =======
+candidate register                             1,536   2.03
+residual_base register                         640     0.93
+product registers                              416     0.48
+branch metric logic                            184     2.10
+survivor register-exchange flops               1,280   1.76
+survivor multiplexers                                  0.49
+ACS, compare and select                        160     1.03
+sample store                                   1,800   0.40
+tile edge, sample flops                        280     0.48
+tile edge, sample bus drivers and other logic  110     0.58
+clock tree buffers and gates                           2.07
+layout repair cells                                    1.13
+engine control and readout                     144     0.22
+=============================================  ======  =======
+
+The layout repair cells are the setup buffers (0.79 mW, mostly on the branch
+metric logic), the gates that repair remapped (0.19 mW), the hold buffers
+(0.10 mW) and the port buffers (0.06 mW).
+
+Changes
+~~~~~~~
+
+Each change keeps every output bit, the latency of 75 cycles and the ACS
+loop at one trellis step a cycle, and the survivors stay in flops. Every
+functional flop stays on a scan chain, and every new clock gate is the
+project's clock gate wrapper, whose test pin is scan_en, so it is transparent
+in shift. The savings below are derived from run R5's tables and checked by
+the power estimate at placement and at the clock tree (run record Power
+estimate before routing) before the tile is routed.
+
+Sample edge register. The tile loads all 280 bits of smp_data in every
+cycle, but its engines use a beat only in the cycle after one of their
+strobes. With beats given to the 64 engines in turn, tile t needs beats 4t-1
+to 4t+4, 6 in every 64. The sample edge register is therefore clocked
+through a gate whose enable is the OR of the 12 strobe inputs at the pins, so
+that it holds exactly the beats that a strobe follows. The coefficient edge
+registers go under the same gate, since an engine reads them only with its
+load strobe. The strobe and reset edge flops stay on the ungated clock, so a
+registered strobe falls in the cycle after its pin does. The edge flops keep
+the D-pin power of a bus that changes in every cycle (0.06 mW), and the 275
+bus drivers behind them (0.46 mW) and the D pins of the 1,792 store slots
+(0.39 mW) see a tenth of their activity. Expected saving 1.14 mW, for one
+clock gate and an OR of 12 inputs. The enable's path starts at the tile pins,
+which have 550 ps inside the tile (Tile port budgets), and ends at the gate's
+enable, which is clocked earlier than the flops by the gate's own insertion
+delay.
+
+Survivors in place. The survivors shift by one symbol at every step, so every
+bit of the 1,280 flops takes its neighbour's value and about half of them
+toggle at each step, even where the four survivors have long merged. In
+release 2.0 each decided symbol has a column of its own, and a step writes
+its decision into the column of that step (column j at ACS step 13 + j, for
+P(12 + j)) while the exchange copies every other column from the chosen
+predecessor as before. The survivors of the four states agree in the columns
+that lie further back than their merge point, so those columns keep their
+values. The columns are clocked in groups of five, 8 gates an engine: group g
+is enabled from ACS step 13 + 5g to the last step, and a column holds
+nothing of use before its write, so a group is clocked on average in half of
+a window's cycles. The readout takes the columns in order, as it took the
+shifted bits. The decision of a written column enters the data side of the
+four-way select as a constant, the predecessor's index, in place of the
+shifted bit, so the loop keeps its depth. Expected saving 1.55 mW (flops
+1.1 mW, multiplexers 0.4 mW, clock leaves 0.17 mW, less 0.1 mW for the 32
+gates, a 6-bit step register of the ACS stage and the column decode in each
+engine).
+
+Packed candidates. For a predecessor s and a survivor decision u, the four
+next states' residuals differ by exactly 16, so at most two of the four
+candidate metrics are below 63: those of next = h and next = h + 1, where h
+is the residual's upper part (Branch metric). The candidate register holds,
+for each s and u, the two quarter squares and h + 1 (0 to 4, or 7 when no
+metric is below 63), 15 bits in place of 4 x 6 = 24, and the ACS selects
+these 15 bits by u and expands them to the four metrics: the first square
+where next = h, the second where next = h + 1, and 63 elsewhere. The
+candidate register loses 576 of its 1,536 flops, and the candidate stage no
+longer forms 64 saturated metrics. Expected saving 0.7 mW. The cost is a
+3-bit compare and a three-way select in the ACS loop, one or two gate delays
+after the select by u, which itself narrows from 16 selects of 6 bits to 4 of
+15; the loop had +111 ps at SS in release 1.4's routed tile.
+
+Output register. The tile's 81 output flops load in every cycle, though they
+change only in the cycles of a readout and the one after it. They are
+clocked through a gate enabled by any engine's valid, by the output valid and
+by reset, so that they return to zero after a window and clear in reset.
+Expected saving 0.08 mW.
+
+=========================  ==========  ===========  ===========================
+change                     saving mW   cells        timing
+=========================  ==========  ===========  ===========================
+sample edge register       1.14        +5           new enable path from pins
+survivors in place         1.55        +300         loop depth kept
+packed candidates          0.7         -576 flops   one or two gates in the loop
+output register            0.08        +3           none
+all                        3.47
+=========================  ==========  ===========  ===========================
+
+With these the tile is expected at about 10.2 mW, 0.7 mW inside its goal.
+The clock tree keeps its settings (leaf slew 40 ps, skew 20 ps), since the
+gates above already take its busiest leaves and a slower tree would move the
+tile's insertion delay, which the top's tree balances against.
+
+Considered and not changed:
+
+- Cutting the candidate stage at the residuals (160 bits an engine) would
+  move the range test and the quarter squares into the ACS loop, where the
+  packed form leaves only a compare and a select.
+- residual_base (160 bits an engine) could be formed after its register from
+  the error and the product, but that puts two adders into the candidate
+  stage that reads the last decisions, the second critical path.
+- The products p * error[u] could share one multiplier for each tap, since
+  error[u] is the sample plus a window constant. A trial gave 0.09 mW for
+  about 750 more cells, and it was left out.
+- A leaf slew of 60 or 80 ps in the tile's tree saved 0.1 to 0.27 mW in
+  trials at placement, at the cost of the insertion delay above.
+- The 2,514 setup repair cells are mostly on the branch metric logic, whose
+  worst path runs from the step counter through the sample store's read
+  multiplexer into the products (+62.5 ps, run R5); 238 more drive scan_en and
+  take no power in function. The 1,191 hold cells take 0.1 mW. Neither is
+  changed in the RTL.
+- Finer gates below the engine for the candidate, residual and product
+  registers would gain at most the one idle cycle of a window, about 0.05 mW,
+  since at the sustained rate an engine starts a window every 65 cycles and
+  holds it for 65.
+
+The top's own cells are not changed. Its tree is built again on release
+2.0's tile timing views, which carry the tile's new insertion delay, and hold
+at the tile inputs is signed off again at the fast corner.
+
+Hazards and their checks:
+
+- A gated register that misses its first or last update: the sample gate
+  opens in the cycle of a strobe at the pins, the edge register loads at its
+  end, and the store captures in the next cycle under the registered strobe.
+  A survivor group opens in the cycle of its first write and stays open to
+  the last step, and the readout reads the survivors in the cycle after the
+  last step, when every group is closed and holds. Covered by the locked
+  bench, bit-exact in every window.
+- Back-to-back windows of one engine: the next window's first write is its
+  ACS step 13, more than ten cycles after the readout of the window before,
+  and every group is closed from that readout to that write, so the old
+  survivors are read before any group of the new window opens.
+- Either reset and the first cycle after it: the gates need no reset, since
+  the edge and survivor flops are datapath flops without reset (Core reset)
+  and their contents are used only after a write; the output register's gate is
+  open in reset, so it clears. Covered by the bench's reset runs and the
+  four-state check.
+- Test mode: every new gate is transparent with scan_en, so the scan shift
+  simulation shifts through every chain as before.
+- Hold on the new gated clocks, and timing of the enables: judged at the
+  clock tree stage and by the sign-off at both corners.
+
+Spare cells in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 places its spare groups with the design, after global placement
+and before the clock tree, as fixed cells. A group's 16 cells are abutted in
+one run of sites, 6.64 um long, with its tie cell at the run's end, so the tie
+net is short and is routed with the design. The mix is that of releases 1.3
+and 1.4 (Spare cells). The reach is measured as the Manhattan distance from a
+cell's centre to the farthest cell of the nearest group, 3.05 um more than to
+the group's centre. In the tile, the 3 by 4 grid of release 1.3 stays, 12
+groups within 26.41 + 3.05 = 29.46 um of every cell, against 30 um.
+
+At the top, the reach stays 80 um, but the groups stand where the top's logic
+is, not in every grid cell that holds a top cell. The spine is 85.05 um
+tall, so ten groups on its centre line, 66.355 um apart, reach every point of
+it within 33.18 + 42.53 + 3.05 = 78.8 um. The top's cells in the lower row's
+channels (the south ports' buffers on their way to the spine) lie up to
+about 80 um below the spine's edge, so each lower-row channel that holds top
+cells gets a group at its mid-height, and the strip below the lower row gets
+two by the south ports. That is about 15 groups and 240 cells, about 1% of the
+top's own cell area against 4.35% in release 1.3; the own floorplan check
+measures the reach over the placed top cells and counts the groups. Release
+1.4's change took its cells from two groups by the AHB slave, and the changes
+of releases 1.2 and 1.3 needed cells by the AHB slave, the core registers and
+the scheduler's counters, all on the spine.
 
 Constraints
 -----------
