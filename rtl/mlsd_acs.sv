@@ -1,12 +1,13 @@
 module mlsd_acs (
   input  logic                         clock,
   input  logic                         clear,
-  input  logic [3:0][3:0][3:0][5:0]    candidate,
+  input  logic [3:0][3:0][14:0]        candidate,
   output logic [3:0][1:0]              decision,
   output logic [3:0][7:0]              metric,
   output logic [3:0][3:0]              select
 );
 
+  logic [14:0] chosen [4];
   logic [7:0] branch [4][4];
   logic [7:0] total [4][4];
   logic [7:0] difference [4][4][4];
@@ -14,11 +15,21 @@ module mlsd_acs (
   logic [7:0] metric_next [4];
   logic [1:0] decision_next [4];
 
-  // candidate select by the last decision of each predecessor
+  // candidate select by the last decision of each predecessor, then its metric into each next
+  // state: {h + 1, square for next = h, square for next = h + 1}, 63 elsewhere
   always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      chosen[s] = candidate[s][decision[s]];
+    end
     for (int next = 0; next < 4; next++) begin
       for (int s = 0; s < 4; s++) begin
-        branch[next][s] = {2'd0, candidate[next][s][decision[s]]};
+        if (chosen[s][14:12] == 3'(next + 1)) begin
+          branch[next][s] = {2'd0, chosen[s][11:6]};
+        end else if (chosen[s][14:12] == 3'(next)) begin
+          branch[next][s] = {2'd0, chosen[s][5:0]};
+        end else begin
+          branch[next][s] = 8'd63;
+        end
         total[next][s] = metric[s] + branch[next][s];
       end
     end

@@ -7,7 +7,7 @@ module mlsd_branch_metrics (
   input  logic signed [5:0]            coef_p1,
   input  logic signed [5:0]            coef_p2,
   input  logic [3:0][1:0]              decision,
-  output logic [3:0][3:0][3:0][5:0]    candidate
+  output logic [3:0][3:0][14:0]        candidate
 );
 
   logic signed [9:0]  scaled [4];
@@ -27,7 +27,7 @@ module mlsd_branch_metrics (
   logic signed [12:0] chosen [4];
   logic [5:0]         fraction_sum [4][4];
   logic signed [9:0]  residual [4][4];
-  logic [3:0][3:0][3:0][5:0] metric;
+  logic [3:0][3:0][14:0]      packed_metric;
 
   function automatic logic signed [9:0] level(input int index);
     level = 10'(16 * index - 24);
@@ -95,25 +95,25 @@ module mlsd_branch_metrics (
     end
   end
 
-  // saturated quarter squares, r = residual - 16 next
+  // saturated quarter squares, r = residual - 16 next. Only next = h and next = h + 1, with h
+  // = residual[9:4], can be below 63, so a candidate holds both squares and h + 1 (7 for none):
+  // {h + 1, square for next = h, square for next = h + 1}
   always_comb begin
-    for (int next = 0; next < 4; next++) begin
-      for (int s = 0; s < 4; s++) begin
-        for (int u = 0; u < 4; u++) begin
-          if (residual[s][u][9:4] == 6'(next)) begin
-            metric[next][s][u] = quarter_square(residual[s][u][3:0]);
-          end else if (residual[s][u][9:4] == 6'(next - 1) && residual[s][u][3:0] != 4'd0) begin
-            metric[next][s][u] = quarter_square(4'd0 - residual[s][u][3:0]);
-          end else begin
-            metric[next][s][u] = 6'd63;
-          end
+    for (int s = 0; s < 4; s++) begin
+      for (int u = 0; u < 4; u++) begin
+        packed_metric[s][u][11:6] = quarter_square(residual[s][u][3:0]);
+        packed_metric[s][u][5:0] = (residual[s][u][3:0] == 4'd0) ? 6'd63 : quarter_square(4'd0 - residual[s][u][3:0]);
+        if ($signed(residual[s][u][9:4]) >= -6'sd1 && $signed(residual[s][u][9:4]) <= 6'sd3) begin
+          packed_metric[s][u][14:12] = 3'(residual[s][u][9:4] + 6'd1);
+        end else begin
+          packed_metric[s][u][14:12] = 3'd7;
         end
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    candidate <= metric;
+    candidate <= packed_metric;
   end
 
 endmodule

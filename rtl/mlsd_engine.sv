@@ -22,7 +22,7 @@ module mlsd_engine (
   logic                        readout;
   logic                        predict_off_late;
   logic                        clear;
-  logic                        append;
+  logic [5:0]                  step_acs;
   logic                        last;
 
   logic [3:0]                  window_a;
@@ -30,7 +30,7 @@ module mlsd_engine (
   logic signed [5:0]           window_p2;
 
   logic signed [6:0]           sample;
-  logic [3:0][3:0][3:0][5:0]   candidate;
+  logic [3:0][3:0][14:0]       candidate;
   logic [3:0][1:0]             decision;
   logic [3:0][7:0]             metric;
   logic [3:0][3:0]             select;
@@ -61,15 +61,15 @@ module mlsd_engine (
   always_ff @(posedge clock) begin
     if (reset) begin
       step_late <= 6'd0;
+      step_acs <= 6'd0;
       predict_off_late <= 1'b1;
       clear <= 1'b0;
-      append <= 1'b0;
       last <= 1'b0;
     end else begin
       step_late <= step;
+      step_acs <= step_late;
       predict_off_late <= (step < 6'd2);
       clear <= run_read && (step == 6'd0);
-      append <= (step_late <= 6'd52);
       last <= (step_late == 6'd63);
     end
   end
@@ -119,10 +119,12 @@ module mlsd_engine (
   );
 
   mlsd_survivors u_survivors (
-    .clock    (clock),
-    .append   (append),
-    .select   (select),
-    .survivor (survivor)
+    .clock       (clock),
+    .test_enable (test_enable),
+    .running     (run_acs),
+    .step        (step_acs),
+    .select      (select),
+    .survivor    (survivor)
   );
 
   mlsd_readout u_readout (

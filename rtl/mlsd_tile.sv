@@ -17,6 +17,10 @@ module mlsd_tile (
 
   logic                 rst_n_edge;
   logic                 reset;
+  logic                 sample_enable;
+  logic                 sample_clock;
+  logic                 output_enable;
+  logic                 output_clock;
   logic [279:0]         sample_edge;
   logic [3:0]           warm_edge;
   logic [3:0]           load_edge;
@@ -34,6 +38,20 @@ module mlsd_tile (
   // edge registers
   always_ff @(posedge core_clk) begin
     rst_n_edge <= rst_n;
+  end
+
+  // an engine reads the sample bus and the coefficients only in the cycle after one of its
+  // strobes, so these edge registers load only in a cycle with a strobe at the pins
+  assign sample_enable = |{smp_warm, smp_load, smp_tail};
+
+  mlsd_clock_gate u_sample_gate (
+    .clock       (core_clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     sample_edge <= smp_data;
     a_edge <= coef_a;
     p1_edge <= coef_p1;
@@ -150,8 +168,18 @@ module mlsd_tile (
     .dec_valid   (engine_valid[3])
   );
 
-  // output or, engines give zero when not reading out
-  always_ff @(posedge core_clk) begin
+  // output or, engines give zero when not reading out; the register loads in a readout, in the
+  // cycle after it to return to zero, and in reset
+  assign output_enable = (|engine_valid) | dec_valid | reset;
+
+  mlsd_clock_gate u_output_gate (
+    .clock       (core_clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (reset) begin
       dec_data <= 80'd0;
       dec_valid <= 1'b0;
