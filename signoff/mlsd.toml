@@ -7,6 +7,23 @@ patience = 4
 [power]
 macro_mw.mlsd_tile = 13.6992
 
+# release 2.0 keeps release 1.4's ports, pins, pin order and outline; the start holds that top's
+# die, rows, tracks, pins, taps and the 16 tiles in their places
+[frozen]
+start = "signoff/start/mlsd.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# the lane's power with 16 tiles at their goal, and the top's own cells at most 21.6 mW (20.85 mW
+# in release 1.4, run R5); the specification, Power
+[[goal]]
+figure = "power_mw"
+max = 197
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.6
+
 [files]
 synth = "build/mlsd/synth.v"
 def = "build/mlsd/final.def"
@@ -42,6 +59,7 @@ name = "mlsd_tile"
 lef = "build/mlsd_tile/views/mlsd_tile.lef"
 gds = "build/mlsd_tile/final.gds"
 lib = { slow = "build/mlsd_tile/views/mlsd_tile_SS.lib", typical = "build/mlsd_tile/views/mlsd_tile_TT.lib", fast = "build/mlsd_tile/views/mlsd_tile_FF.lib" }
+report = "build/signoff/mlsd_tile/report.json"
 
 # scan ports carry no function in func mode; a token budget keeps their paths timed
 [[timing.port]]

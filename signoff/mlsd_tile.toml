@@ -6,6 +6,18 @@ synth = "build/mlsd_tile/synth.v"
 def = "build/mlsd_tile/final.def"
 gds = "build/mlsd_tile/final.gds"
 
+# the top is placed on the tile's abstract, so release 2.0 keeps release 1.4's ports, pins, pin
+# order and outline; the start holds that tile's die, rows, tracks, pins and taps
+[frozen]
+start = "signoff/start/mlsd_tile.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# release 2.0 cuts the tile's power by a fifth, from release 1.4's 13.6997 mW (run R5); the
+# specification, Power
+[[goal]]
+figure = "power_mw"
+max = 10.96
+
 [[mode]]
 name = "func"
 sdc = ["sdc/mlsd_tile.func.sdc"]
