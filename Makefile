@@ -86,7 +86,7 @@ include tools/equiv.mk
 # the change's copy and run in turn; a step whose status is missing counts as failed.
 .PHONY: ci bench-top bench-tile
 CI_BESIDE = bench-top
-CI_STEPS = bench-tile saturation bench-resets place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_STEPS = bench-tile saturation bench-resets gating place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 CI_LOGS = $(BUILD)/ci
@@ -342,6 +342,18 @@ saturation:
 	  status=$$?; tail -2 $(SIM_BUILD)/saturation.log; \
 	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/saturation.log)" = "BENCH PASS"
 
+# the tile's clock gates, each gated clock's rising edges against the strobes, windows and resets at
+# the tile pins; its last line must be BENCH PASS. It runs in the folder it is called in, so that a
+# fault planted in a copy is run there.
+.PHONY: gating
+GATING_FILES = $(TILE_RTL) $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/gating/gating_tb.sv
+gating:
+	@mkdir -p $(SIM_BUILD)
+	@test -f tb/gating/gating_tb.sv || { echo "FAIL gating: no gating bench"; exit 1; }
+	@timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) $(GATING_FILES) $(SIM_TOP) gating_tb > $(SIM_BUILD)/gating.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(SIM_BUILD)/gating.log; tail -2 $(SIM_BUILD)/gating.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/gating.log)" = "BENCH PASS"
+
 # the reset-pulse run of the bench, outside the sign-off bench's runs; its last line must be BENCH
 # PASS. It runs in the folder it is called in, so that a fault planted in a copy is run there.
 .PHONY: bench-resets
@@ -360,7 +372,7 @@ bench-resets:
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures \
-             equiv-top equiv-final-tile saturation bench-resets
+             equiv-top equiv-final-tile saturation bench-resets gating
 
 ifeq ($(ECO),)
 signoff: gds-tile gds-top views
