@@ -27,22 +27,10 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 
-# outline on the column and row grid, nearest to the aspect ratio; the core keeps a row's
-# height clear of every edge, so that the rails and their vias stay inside and no rail
-# end becomes a supply pin
-set core_area [expr {$cell_area / $core_utilization}]
-set ideal_width [expr {sqrt($core_area / $aspect_ratio)}]
-set best {}
-foreach columns [list [expr {int($ideal_width / $width_step)}] [expr {int($ideal_width / $width_step) + 1}]] {
-    set width [expr {$columns * $width_step}]
-    set core_height [expr {round($core_area / ($width - 2 * $core_margin) / $height_step) * $height_step}]
-    set height [expr {$core_height + 2 * $core_margin}]
-    set error [expr {abs($height / $width - $aspect_ratio)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $width $height]
-    }
-}
-lassign $best -> width height
+# the release's outline; the core keeps a row's height clear of every edge, so that the rails
+# and their vias stay inside and no rail end becomes a supply pin
+set width $die_width
+set height $die_height
 set core [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 puts [format "outline: %.3f x %.3f um, ratio %.3f, cells %.1f um2 after scan swap, core utilization %.1f%%" \
     $width $height [expr {$height / $width}] $cell_area \

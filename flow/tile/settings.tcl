@@ -13,11 +13,11 @@ set design mlsd_tile
 set results $::env(RESULTS)
 set func_sdc sdc/mlsd_tile.func.sdc
 
-# floorplan
-set core_utilization 0.58
-set aspect_ratio 1.6
-set width_step 1.728
-set height_step 0.54
+# floorplan; release 2.0 keeps the outline of release 1.4, which was sized at 58% utilization for
+# that release's cells on the 1.728 um column and 0.54 um row grid, since the top is placed on its
+# abstract
+set die_width 72.576
+set die_height 114.48
 set core_margin 0.27
 set pin_layer M5
 set pin_length 0.192
