@@ -580,6 +580,10 @@ die                      663.552 x 326.97 um, 2.03 to 1
 
 The plan's first outline, 70.848 x 113.4 um, came from the estimate of 26,000
 cells. The outline above is recomputed from the trial synthesis (runs/).
+Release 2.0 keeps it, since the top is placed on the tile's abstract, and its
+tile cells, 4,405 um2 after the scan swap, fill 53.7% of the core at the
+floorplan. That misses the starting utilization of 58% (plus or minus 3) by
+the cells that the power changes removed, and it stands in signoff/pending.
 
 The spine holds, west to east, the input register, the scheduler and the
 launch register, the two sample-bus rank copies at the quarter points (each
