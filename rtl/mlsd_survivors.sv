@@ -41,7 +41,10 @@ module mlsd_survivors (
     end
   end
 
+  // each group's flops on its own gated clock
   for (genvar group = 0; group < Groups; group++) begin : column_group
+    logic [3:0][2*GroupColumns-1:0] columns;
+
     mlsd_clock_gate u_clock_gate (
       .clock       (clock),
       .enable      (enable[group]),
@@ -51,8 +54,12 @@ module mlsd_survivors (
 
     always_ff @(posedge group_clock[group]) begin
       for (int next = 0; next < 4; next++) begin
-        survivor[next][2*GroupColumns*group +: 2*GroupColumns] <= survivor_next[next][2*GroupColumns*group +: 2*GroupColumns];
+        columns[next] <= survivor_next[next][2*GroupColumns*group +: 2*GroupColumns];
       end
+    end
+
+    for (genvar next = 0; next < 4; next++) begin : state
+      assign survivor[next][2*GroupColumns*group +: 2*GroupColumns] = columns[next];
     end
   end
 
