@@ -21,6 +21,7 @@ module gating_tb;
   localparam int EngineHold = 65;
   localparam int TailLimit = 52;
   localparam int ResetOffsets [8] = '{0, 1, 2, 13, 30, 66, 67, 68};
+  localparam logic [79:0] PowerUpStates [2] = '{{80{1'b1}}, 80'd1 << 79};
 
   logic          core_clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -146,6 +147,23 @@ module gating_tb;
       drive(4'd0, 4'd0, 4'd0, 1'b0);
   endtask
 
+  // power-up state of the output register
+  logic [79:0] deposit;
+  bit          deposit_held;
+  bit          deposit_lost;
+
+  // force and release on the register's own variables, so that they keep the value until the
+  // register's next edge, as flops that power up in that state would
+  task automatic power_up(input logic [79:0] value);
+    deposit = value;
+    deposit_held = 1'b1;
+    deposit_lost = 1'b0;
+    force dut.dec_data = value;
+    force dut.dec_valid = 1'b0;
+    release dut.dec_data;
+    release dut.dec_valid;
+  endtask
+
   // start, drop and tail rules of the top's scheduler, as the tile's pins see them
   int     pointer;
   int     start_run;
@@ -215,6 +233,10 @@ module gating_tb;
   int     expected_edges [Clocks];
   int     output_bad;
   longint output_first;
+  bit     after_deposit;
+  int     power_up_cycles;
+  int     power_up_bad;
+  longint power_up_first;
   int     stimulus_bad;
 
   // what the stimulus reached
@@ -226,6 +248,7 @@ module gating_tb;
   int     warm_only;
   int     tail_only;
   int     reset_in_readout;
+  int     power_ups;
   bit     readout_last;
 
   initial begin
@@ -318,8 +341,34 @@ module gating_tb;
       seen[i] = edges[i];
     end
 
+    // a power-up state holds with the output gate shut until the first reset edge
+    if (deposit_held) begin
+      if (reset_now) begin
+        deposit_held = 1'b0;
+        after_deposit = 1'b1;
+      end else if (dec_data !== deposit || dec_valid !== 1'b0) begin
+        deposit_lost = 1'b1;
+      end
+    end
+
+    // and the register is zero from that edge to the next readout
+    if (after_deposit) begin
+      if (readout_any) begin
+        after_deposit = 1'b0;
+        if (checking && !deposit_lost)
+          power_ups++;
+      end else if (checking) begin
+        power_up_cycles++;
+        if (dec_data !== '0 || dec_valid !== 1'b0) begin
+          if (power_up_bad == 0)
+            power_up_first = cycle;
+          power_up_bad++;
+        end
+      end
+    end
+
     // the output register returns to zero after each readout
-    if (checking && (dec_valid !== valid_next || (!valid_next && dec_data !== '0))) begin
+    if (checking && !deposit_held && (dec_valid !== valid_next || (!valid_next && dec_data !== '0))) begin
       if (output_bad == 0)
         output_first = cycle;
       output_bad++;
@@ -471,6 +520,17 @@ module gating_tb;
     scheduled_beats(300, 4);
     idle(80);
 
+    // power-up states in the output register, each cleared by a reset and followed by a readout
+    for (int k = 0; k < 2; k++) begin
+      power_up(PowerUpStates[k]);
+      idle(3);
+      hold_reset(4);
+      idle(6);
+      drive(4'b0010, 4'b0001, 4'b0000);
+      drive(4'b0000, 4'b0000, 4'b0001);
+      idle(75);
+    end
+
     report("sample edge gate", 0, 0);
     report("output register gate", 1, 1);
     for (int e = 0; e < Engines; e++)
@@ -482,12 +542,17 @@ module gating_tb;
     require("tile output", output_bad == 0,
             output_bad == 0 ? "dec_valid only after a readout, dec_data zero when it is low"
                             : $sformatf("%0d wrong cycles, first at cycle %0d", output_bad, output_first));
+    require("power-up output", power_up_bad == 0 && power_up_cycles > 0,
+            power_up_bad > 0 ? $sformatf("%0d wrong cycles, first at cycle %0d", power_up_bad, power_up_first)
+            : power_up_cycles == 0 ? "no cycle checked after a power-up state"
+            : $sformatf("dec_data and dec_valid zero from the first reset edge to the next readout, %0d cycles",
+                        power_up_cycles));
     require("stimulus", stimulus_bad == 0 && untailed > 0 && cancelled > 0 && back_to_back > 0 && readout_pairs > 0
-                        && warm_only > 0 && tail_only > 0 && strobes_in_reset > 0 && reset_in_readout > 0
+                        && warm_only > 0 && tail_only > 0 && strobes_in_reset > 0 && reset_in_readout > 0 && power_ups == 2
                         && windows_read[0] > 0 && windows_read[1] > 0 && windows_read[2] > 0 && windows_read[3] > 0,
-            $sformatf("windows read %0d %0d %0d %0d, %0d without tail, %0d cancelled by reset, %0d back to back, %0d readouts in consecutive cycles, %0d warm and %0d tail strobes alone, %0d strobes in reset, %0d resets in a readout, %0d loads on a busy engine",
+            $sformatf("windows read %0d %0d %0d %0d, %0d without tail, %0d cancelled by reset, %0d back to back, %0d readouts in consecutive cycles, %0d warm and %0d tail strobes alone, %0d strobes in reset, %0d resets in a readout, %0d power-up states held until reset, %0d loads on a busy engine",
                       windows_read[0], windows_read[1], windows_read[2], windows_read[3], untailed, cancelled,
-                      back_to_back, readout_pairs, warm_only, tail_only, strobes_in_reset, reset_in_readout, stimulus_bad));
+                      back_to_back, readout_pairs, warm_only, tail_only, strobes_in_reset, reset_in_readout, power_ups, stimulus_bad));
     $display("%0d cycles", cycle);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed == 0)
