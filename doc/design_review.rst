@@ -737,3 +737,56 @@ release 2.0 builds from its RTL (W12).
      - minor
      - Release 2.0 builds REVISION from its RTL, in the slave's read decode.
      - the ahb run; ``electrical`` of the sign-off
+
+Review of the release 2.0 RTL
+-----------------------------
+
+The RTL of the power changes was reviewed afterwards by another reviewer,
+with the specification, the model and the locked testbench. The reviewer
+checked the packed candidates against release 1.4's saturated metrics for
+all 1,024 residuals and four next states, ran the new tile in lockstep beside
+release 1.4's for 3.8 million cycles over 11 seeds (about 122,000 readouts
+and 1,240 resets, with drops, gaps of 51 to 53 cycles, one engine's windows
+65 cycles apart, and strobes and coefficients while rst_n is low) with no
+mismatch, traced the group clocks, the readout and the output gate cycle by
+cycle, ran the locked bench and the four-state check on the routed tile's
+netlist, and timed the new enables on the routed tile (the sample gate's
+enable +134.7 ps setup at SS and +84.6 ps hold at FF). Fourteen planted
+faults of the new control were run against the locked bench; the two that
+survive and are not equivalent are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The eight survivor groups each wrote a slice of one packed variable
+       from their own always_ff; the language forbids several writers, a
+       pedantic lint refused the file, and Verilator warned MULTIDRIVEN.
+     - minor
+     - Each group keeps its flops in storage of its own, joined to the
+       survivors by continuous assignments.
+     - lint of the RTL; the locked bench; the design check
+   * - X2
+     - The output gate's reset term can be removed and every locked run
+       passes, since a four-state start clears the register at its first
+       clock edge; a tile that powers up with dec_valid low and dec_data
+       nonzero would keep its gate shut and corrupt every window of the
+       lane until its first readout.
+     - moderate
+     - The design keeps the term. The clock gate bench deposits such a
+       power-up state before a reset and checks that the reset clears it.
+     - clock gate bench (``make gating``), in CI and the own checks
+   * - X3
+     - A survivor group enabled one step early, or without the running
+       term, passes every run.
+     - none
+     - Equivalent: the column holds nothing of use before its write, and
+       the step counter is 0 outside a window. The clock gate bench sees the
+       early group by its clock edges.
+     - clock gate bench
