@@ -61,7 +61,7 @@ $(TILE)/floorplan.sum: $(TILE)/synth.v flow/tile/floorplan.tcl flow/tile/pdn.tcl
 $(TILE)/floorplan.odb: $(TILE)/floorplan.sum
 	$(TILE_ENV) $(PNR_RUN) flow/tile/floorplan.tcl > $(TILE)/floorplan.log 2>&1 || (tail -20 $(TILE)/floorplan.log; exit 1)
 
-$(TILE)/place.sum: $(TILE)/floorplan.odb flow/tile/place.tcl flow/scan_stitch.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
+$(TILE)/place.sum: $(TILE)/floorplan.odb flow/tile/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(TILE_FLOW) $(TILE_SDC) FORCE
 	$(stamp)
 
 $(TILE)/place.odb: $(TILE)/place.sum

@@ -967,13 +967,15 @@ groups within 26.41 + 3.05 = 29.46 um of every cell, against 30 um.
 At the top, the reach stays 80 um, but the groups stand where the top's logic
 is, not in every grid cell that holds a top cell. The spine is 85.05 um
 tall, so ten groups on its centre line, 66.355 um apart, reach every point of
-it within 33.18 + 42.53 + 3.05 = 78.8 um. The top's cells in the lower row's
-channels (the south ports' buffers on their way to the spine) lie up to
-about 80 um below the spine's edge, so each lower-row channel that holds top
-cells gets a group at its mid-height, and the strip below the lower row gets
-two by the south ports. That is about 15 groups and 240 cells, about 1% of the
-top's own cell area against 4.35% in release 1.3; the own floorplan check
-measures the reach over the placed top cells and counts the groups. Release
+it within 33.18 + 42.53 + 3.05 = 78.8 um. The channels between the lower
+row's tiles hold no rows, since the taps drop their short row pieces, so the
+south ports' buffers stand in the strip below the lower row, and each of its
+three stretches of rows, under channels 2, 3 and 4 and 82.944 um apart, gets
+a group; two groups would leave the middle of the third stretch 81.1 um away.
+That is 13 groups and 208 cells, 0.8% of the top's own cell area against
+4.35% in release 1.3. The own floorplan check counts the groups, checks that
+each is one abutted run with its tie at an end and its tie net no longer
+than the run plus 2 um, and measures the reach over the placed cells. Release
 1.4's change took its cells from two groups by the AHB slave, and the changes
 of releases 1.2 and 1.3 needed cells by the AHB slave, the core registers and
 the scheduler's counters, all on the spine.

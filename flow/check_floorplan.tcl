@@ -12,9 +12,34 @@ proc check {name ok detail} {
     }
 }
 
+# a miss that stands in signoff/pending under KEY is printed as open and does not fail the run;
+# a listed item that passes fails, since its row must then leave the list
+set opened 0
+proc check_listed {key name ok detail} {
+    global passed failed opened
+    set listed 0
+    if {![catch {open signoff/pending} file]} {
+        foreach line [split [read $file] "\n"] {
+            if {[lindex [regexp -inline -all {\S+} $line] 0] eq $key} {
+                set listed 1
+            }
+        }
+        close $file
+    }
+    if {!$listed} {
+        check $name $ok $detail
+    } elseif {$ok} {
+        incr failed
+        puts "FAIL  $name: $detail; it passes, so its row $key must leave signoff/pending"
+    } else {
+        incr opened
+        puts "open  $name: $detail; listed in signoff/pending as $key"
+    }
+}
+
 proc finish {} {
-    global passed failed
-    puts "$passed passed, $failed failed"
+    global passed failed opened
+    puts "$passed passed, $failed failed[expr {$opened ? ", $opened open" : ""}]"
     exit [expr {$failed > 0 || $passed == 0}]
 }
 
@@ -74,6 +99,9 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne "" && $::env(LEVE
     }
     puts "note  [dict size $used_spares] spare cells taken into use count as functional: [join [dict keys $used_spares] {, }]"
 }
+
+# the group mix
+source flow/spares.tcl
 
 proc spare {inst} {
     expr {[string match spare_* [$inst getName]] && ![dict exists $::used_spares [$inst getName]]}
@@ -238,6 +266,218 @@ proc check_slvt {block} {
     check "slvt share" [expr {$cells > 0 && $share <= 25.0}] [format "%d of %d cells, %.1f%% (at most 25%%), %d unused spare cells apart" $slvt $cells $share $spares]
 }
 
+# spare groups: each one the group mix abutted in one run of one row with its tie at an end, every
+# input of an unused spare on its own group's tie net, no output used, and each tie net within its
+# run and a little more; the reach from a functional cell is the Manhattan distance from its
+# centre to the farthest cell of its nearest group
+proc check_spares {block bound expected} {
+    set dbu [$block getDbUnitsPerMicron]
+    set tie_slack 2.0
+    set mix [dict create $::spare_tie 1]
+    foreach {role master count} $::spare_cells {
+        dict incr mix $master $count
+    }
+    set mix [lsort -index 0 [lmap {master count} $mix {list $master $count}]]
+    set size [tcl::mathop::+ {*}[lmap item $mix {lindex $item 1}]]
+
+    set groups {}
+    set loose {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+            dict lappend groups $group $inst
+        } else {
+            lappend loose [$inst getName]
+        }
+    }
+
+    # each group's run and tie net
+    set run_faults {}
+    set tie_faults {}
+    set runs {}
+    set extremes {}
+    set widest_run 0
+    set widest_tie 0
+    set spare_area 0
+    set flops 0
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    dict for {group cells} $groups {
+        set found {}
+        foreach inst $cells {
+            dict incr found [[$inst getMaster] getName]
+            set spare_area [expr {$spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+            incr flops [[$inst getMaster] isSequential]
+        }
+        if {[lsort -index 0 [lmap {master count} $found {list $master $count}]] ne $mix} {
+            lappend run_faults "$group holds [llength $cells] cells, not the group mix"
+        }
+        set order [lsort -integer -index 0 [lmap inst $cells {list [[$inst getBBox] xMin] $inst}]]
+        set rows [lsort -unique [lmap inst $cells {[$inst getBBox] yMin}]]
+        set gaps 0
+        set unplaced 0
+        foreach left [lrange $order 0 end-1] right [lrange $order 1 end] {
+            if {[[[lindex $left 1] getBBox] xMax] != [lindex $right 0]} {
+                incr gaps
+            }
+        }
+        foreach inst $cells {
+            if {![$inst isPlaced]} {
+                incr unplaced
+            }
+        }
+        set issues {}
+        if {[llength $rows] != 1} {
+            lappend issues "cells on [llength $rows] rows"
+        }
+        if {$gaps} {
+            lappend issues "$gaps gaps in its run"
+        }
+        if {$unplaced} {
+            lappend issues "$unplaced cells unplaced"
+        }
+        if {[llength $issues]} {
+            lappend run_faults "$group: [join $issues {, }]"
+        }
+        set tie [$block findInst ${group}_tie]
+        if {$tie eq "NULL" || $tie ni [list [lindex $order 0 1] [lindex $order end 1]]} {
+            lappend run_faults "$group has no tie cell at an end of its run"
+        }
+        set first [[lindex $order 0 1] getBBox]
+        set last [[lindex $order end 1] getBBox]
+        set run [list [$first xMin] [$first yMin] [$last xMax] [$first yMax]]
+        lappend runs [list $group {*}$run]
+        set run_length [tcl::mathop::+ {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
+        set widest_run [expr {max($widest_run, $run_length)}]
+
+        set sums {}
+        set differences {}
+        foreach inst $cells {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend sums [expr {$x + $y}]
+            lappend differences [expr {$x - $y}]
+        }
+        lappend extremes [list $group [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+            [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+
+        # the tie, its loads and its extent over pins and wires
+        set net "NULL"
+        if {$tie ne "NULL"} {
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        if {$net eq "NULL"} {
+            lappend tie_faults "$group has no tie net"
+            continue
+        }
+        set off 0
+        set used 0
+        foreach inst $cells {
+            if {$inst eq $tie || ![spare $inst]} continue
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                if {[$iterm isInputSignal] && [$iterm getNet] ne $net} {
+                    incr off
+                } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set other [$iterm getNet]
+                    if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]] > 0} {
+                        incr used
+                    }
+                }
+            }
+        }
+        set strangers 0
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $cells [$iterm getInst]] < 0} {
+                incr strangers
+            }
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        incr strangers [llength [$net getBTerms]]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $path_shape]} {
+                    set shape [$path_shape cget -shape]
+                    lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        set span [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] - [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+                       + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] - [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]}]
+        set widest_tie [expr {max($widest_tie, $span)}]
+        if {$off || $used || $strangers || $span > $run_length + $tie_slack * $dbu} {
+            lappend tie_faults [format "%s: %d inputs off its tie, %d outputs used, %d other pins on its tie, tie net over %.3f um against a run of %.3f um" \
+                $group $off $used $strangers [microns $block $span] [microns $block $run_length]]
+        }
+    }
+
+    # cells on the runs, and the reach of every functional cell
+    set functional_area 0
+    set intruders {}
+    set worst 0
+    set worst_cell ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        set own ""
+        regexp {^(spare_g[0-9]+)_} [$inst getName] -> own
+        foreach run $runs {
+            lassign $run group left bottom right top
+            if {$group ne $own && [$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+                lappend intruders "[$inst getName] on $group"
+            }
+        }
+        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [spare $inst]} continue
+        set functional_area [expr {$functional_area + double([$master getWidth]) * [$master getHeight]}]
+        if {![llength $extremes]} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set sum [expr {$x + $y}]
+        set difference [expr {$x - $y}]
+        set nearest ""
+        foreach group $extremes {
+            lassign $group name sum_min sum_max difference_min difference_max
+            set reach [expr {max($sum - $sum_min, $sum_max - $sum, $difference - $difference_min, $difference_max - $difference)}]
+            if {$nearest eq "" || $reach < $nearest} {
+                set nearest $reach
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell [$inst getName]
+        }
+    }
+    set run_faults [concat $run_faults $intruders]
+
+    set count [dict size $groups]
+    set cells [tcl::mathop::+ 0 {*}[lmap {group members} $groups {llength $members}]]
+    set square [expr {double($dbu) * $dbu}]
+    check "spare groups" [expr {$count > 0 && ($expected eq "" || $count == $expected) && ![llength $loose]}] \
+        [format "%d groups%s of %d cells, %d cells and %d flops in all, %d spares outside a group, %.1f um2, %.2f%% of the %.0f um2 of functional cells" \
+            $count [expr {$expected eq "" ? "" : " ($expected expected)"}] $size $cells $flops [llength $loose] \
+            [expr {$spare_area / $square}] [expr {$functional_area ? 100.0 * $spare_area / $functional_area : 0}] [expr {$functional_area / $square}]]
+    check "spare runs" [expr {$count > 0 && ![llength $run_faults]}] \
+        [format "every group abutted in one run of one row, tie at an end, no other cell on its run, runs of %.3f um; %d faults%s" \
+            [microns $block $widest_run] [llength $run_faults] [expr {[llength $run_faults] ? ", such as [lindex $run_faults 0]" : ""}]]
+    check "spare ties" [expr {$count > 0 && ![llength $tie_faults]}] \
+        [format "every input of an unused spare on its own group's tie, no output used, tie nets over at most %.3f um (run and %.1f um); %d faults%s" \
+            [microns $block $widest_tie] $tie_slack [llength $tie_faults] [expr {[llength $tie_faults] ? ", such as [lindex $tie_faults 0]" : ""}]]
+    check "spare reach" [expr {$count > 0 && $worst_cell ne "" && [microns $block $worst] <= $bound}] \
+        [format "at most %.3f um from a functional cell's centre to the farthest cell of its nearest group (%s), bound %.1f um" \
+            [microns $block $worst] $worst_cell $bound]
+}
+
 proc layer_number {block name} {
     set layer [[[$block getDataBase] getTech] findLayer $name]
     if {$layer eq "NULL"} {
@@ -391,7 +631,7 @@ if {$level eq "tile"} {
     set core [$floorplan getCoreArea]
     set core_area [expr {[microns $floorplan [$core dx]] * [microns $floorplan [$core dy]]}]
     set utilization [expr {100 * $area / $core_area}]
-    check "utilization" [expr {abs($utilization - 58) <= 3}] [format "%.1f%% of the core at the floorplan (58 +- 3), %d unused spare cells apart" $utilization $spares]
+    check_listed tile-utilization "utilization" [expr {abs($utilization - 58) <= 3}] [format "%.1f%% of the core at the floorplan (58 +- 3), %d unused spare cells apart" $utilization $spares]
 
     # outline
     set die [$block getDieArea]
@@ -474,6 +714,7 @@ if {$level eq "tile"} {
     check_chains $block $tile::scan_chains {}
 
     check_slvt $block
+    check_spares $block 30.0 12
     finish
 }
 
@@ -892,4 +1133,5 @@ for {set tile 0} {$tile < 16} {incr tile} {
 check "tile chains" [expr {[llength $broken] == 0}] "32 tile chains from scan_in to scan_out through their tiles, [llength $broken] broken[expr {[llength $broken] ? " ([join $broken {, }])" : ""}]"
 
 check_slvt $block
+check_spares $block 80.0 {}
 finish

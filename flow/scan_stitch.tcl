@@ -50,10 +50,10 @@ proc scan_insert_buffer {block port input output} {
     $buffer setPlacementStatus PLACED
 }
 
-# scan flops by clock domain, at their placed centres
+# scan flops by clock domain, at their placed centres; spare flops stay off the chains
 set domains {}
 foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [scan_clock_port [$inst findITerm CLK]]

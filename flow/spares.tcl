@@ -1,4 +1,4 @@
-# spare cell groups for a later metal-only change; shared by the tile's and the top's ECO stages
+# spare cell groups for later metal-only changes, placed with the design after global placement
 
 # group content: role, cell, count; the flop is the flow's scan flop and the OAI22 its hold
 # multiplexer, so that a spare can stand in for a register bit
@@ -16,9 +16,11 @@ set spare_cells {
 set spare_tie TIELOx1_ASAP7_75t_R
 
 # the tie cell's output has no capacitance, slew or fanout limit in the libraries or constraints,
-# so one tie holds every input of its group
+# so one tie holds every input of its group; repair would still part its loads, and is kept off
+# the tie, so that the tie net stays within its run
 
-# spare_group_add BLOCK NUMBER: makes group NUMBER's cells and its tie net, every input on the tie, outputs open; returns the cells, tie cell first
+# spare_group_add BLOCK NUMBER: makes group NUMBER's cells and its tie net, every input on the
+# tie, outputs open; returns the cells in the order of their run, tie cell last
 proc spare_group_add {block number} {
     set db [ord::get_db]
     set prefix [format spare_g%02d $number]
@@ -27,7 +29,7 @@ proc spare_group_add {block number} {
         error "spares: net ${prefix}_low exists already"
     }
     set cells {}
-    foreach {role master_name count} [concat [list tie $::spare_tie 1] $::spare_cells] {
+    foreach {role master_name count} [concat $::spare_cells [list tie $::spare_tie 1]] {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no cell $master_name"
@@ -53,159 +55,102 @@ proc spare_group_add {block number} {
     return $cells
 }
 
-# free sites of each row, from the fill cells; ::spare_rows is row y -> {orient free fill},
-# free being sorted {start end} intervals and fill the fill cells with their x and width
-proc spare_fill_index {block} {
+# spare_group_place BLOCK CELLS X Y: abuts CELLS in their order in one run of sites on the row
+# nearest (X, Y) in DBU where the run overlaps no fixed cell or blockage, centred as near X as
+# that allows, and fixes them; returns the run as {x_min y x_max}
+proc spare_group_place {block cells x y} {
+    set width 0
+    foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} {
+            set box [$inst getBBox]
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # rows by distance from Y, until no nearer place can follow
     set rows {}
     foreach row [$block getRows] {
-        lassign [$row getOrigin] x y
-        dict set rows $y [list [$row getOrient] {} {}]
+        set box [$row getBBox]
+        lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
     }
-    set cells {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} continue
-        lassign [$inst getLocation] x y
-        if {![dict exists $rows $y]} {
-            error "spares: fill cell [$inst getName] stands in no row"
-        }
-        dict lappend cells $y [list $x [$master getWidth] $inst]
-    }
-    dict for {y fill} $cells {
-        set fill [lsort -integer -index 0 $fill]
-        set free {}
-        foreach cell $fill {
-            lassign $cell x width
-            if {[llength $free] && [lindex $free end 1] == $x} {
-                lset free end 1 [expr {$x + $width}]
-            } else {
-                lappend free [list $x [expr {$x + $width}]]
-            }
-        }
-        dict set rows $y [list [lindex [dict get $rows $y] 0] $free $fill]
-    }
-    set ::spare_rows $rows
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set ::spare_site $site
-}
-
-# the free place for a cell of WIDTH nearest (X, Y), as {distance x row_y}, or {} if none
-proc spare_nearest_free {width height x y} {
     set best {}
-    foreach row_y [lsort -integer [dict keys $::spare_rows]] {
-        set dy [expr {abs($row_y + $height / 2 - $y)}]
-        if {$best ne "" && $dy >= [lindex $best 0]} continue
-        foreach interval [lindex [dict get $::spare_rows $row_y] 1] {
-            lassign $interval start end
-            if {$end - $start < $width} continue
-            set left [expr {$start + round(($x - $width / 2 - $start) / double($::spare_site)) * $::spare_site}]
-            set left [expr {min(max($left, $start), $end - $width)}]
-            set distance [expr {abs($left + $width / 2 - $x) + $dy}]
+    foreach item [lsort -real -index 0 $rows] {
+        lassign $item dy row
+        if {$best ne "" && $dy >= [lindex $best 0]} break
+        set box [$row getBBox]
+        set step [$row getSpacing]
+        set origin [$box xMin]
+        set spans {}
+        foreach span $taken {
+            lassign $span left bottom right top
+            if {$bottom < [$box yMax] && $top > [$box yMin] && $right > [$box xMin] && $left < [$box xMax]} {
+                lappend spans [list $left $right]
+            }
+        }
+        set starts [list [expr {$origin + round(($x - $width / 2.0 - $origin) / $step) * $step}]]
+        foreach span $spans {
+            lassign $span left right
+            lappend starts [expr {$origin + int(ceil(double($right - $origin) / $step)) * $step}]
+            lappend starts [expr {$origin + int(floor(double($left - $width - $origin) / $step)) * $step}]
+        }
+        foreach start $starts {
+            if {$start < [$box xMin] || $start + $width > [$box xMax]} continue
+            set free 1
+            foreach span $spans {
+                if {[lindex $span 0] < $start + $width && [lindex $span 1] > $start} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set distance [expr {$dy + abs($start + $width / 2.0 - $x)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $left $row_y]
+                set best [list $distance $start $row]
             }
         }
     }
-    return $best
-}
+    if {$best eq ""} {
+        error "spares: no free run of [expr {$width / double([$block getDbUnitsPerMicron])}] um on any row"
+    }
 
-# spare_group_place BLOCK CELLS X Y: places CELLS (widest first) into the fill nearest (X, Y) in DBU, oriented as their rows, deleting only the fill they overlap; returns the number of fill cells deleted. The caller indexes the fill once with spare_fill_index, then refills the rows and runs global_connect.
-proc spare_group_place {block cells x y} {
-    set removed 0
-    set order {}
+    lassign $best distance start row
+    set row_y [[$row getBBox] yMin]
+    set left $start
     foreach inst $cells {
-        lappend order [list [[$inst getMaster] getWidth] $inst]
-    }
-    foreach item [lsort -integer -decreasing -index 0 $order] {
-        lassign $item width inst
-        set height [[$inst getMaster] getHeight]
-        set best [spare_nearest_free $width $height $x $y]
-        if {$best eq ""} {
-            error "spares: no free run of [expr {$width / 1000.0}] um for [$inst getName]"
-        }
-        lassign $best distance left row_y
-        lassign [dict get $::spare_rows $row_y] orient free fill
-
-        # fill under the cell goes, its free interval is split
-        set right [expr {$left + $width}]
-        set kept {}
-        foreach cell $fill {
-            lassign $cell cell_x cell_width cell_inst
-            if {$cell_x < $right && $cell_x + $cell_width > $left} {
-                odb::dbInst_destroy $cell_inst
-                incr removed
-            } else {
-                lappend kept $cell
-            }
-        }
-        set split {}
-        foreach interval $free {
-            lassign $interval start end
-            if {$end <= $left || $start >= $right} {
-                lappend split $interval
-                continue
-            }
-            if {$start < $left} {
-                lappend split [list $start $left]
-            }
-            if {$end > $right} {
-                lappend split [list $right $end]
-            }
-        }
-        dict set ::spare_rows $row_y [list $orient $split $kept]
-
-        $inst setOrient $orient
+        $inst setOrient [$row getOrient]
         $inst setLocation $left $row_y
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
+        incr left [[$inst getMaster] getWidth]
     }
-    return $removed
+    list $start $row_y $left
 }
 
-# spare_centre CELLS: the centre of the cells' bounding box, {x y} in DBU
-proc spare_centre {cells} {
-    set boxes {}
-    foreach inst $cells {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
-    set y_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
-    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
-    set y_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-    list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
-}
-
-# spare_distance BLOCK CENTRES: over every standard cell but fill, taps and spares, the largest Manhattan distance in um from its centre to the nearest of CENTRES ({x y} in DBU); returns {distance cell}
-proc spare_distance {block centres} {
-    if {[llength $centres] == 0} {
-        error "spares: no group centres"
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set worst 0
-    set worst_cell ""
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set name [$master getName]
-        if {[$master getType] ne "CORE" || [string match FILLER* $name] || [string match DECAP* $name]
-            || [string match TAPCELL* $name] || [string match spare_* [$inst getName]]} continue
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest ""
-        foreach centre $centres {
-            lassign $centre centre_x centre_y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
+# spare_groups BLOCK TARGETS: a group at each {x y} of TARGETS in DBU, numbered from 1 in
+# their order; combinational spares and ties are kept out of repair, while the flops stay free
+# because a dont_touch flop stops the clock tree builder
+proc spare_groups {block targets} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set number 0
+    foreach target $targets {
+        lassign $target x y
+        set cells [spare_group_add $block [incr number]]
+        lassign [spare_group_place $block $cells $x $y] left row_y right
+        foreach inst $cells {
+            if {![[$inst getMaster] isSequential]} {
+                set_dont_touch [get_cells [$inst getName]]
             }
         }
-        if {$nearest > $worst} {
-            set worst $nearest
-            set worst_cell [$inst getName]
-        }
+        puts [format "spares: spare_g%02d for (%.3f, %.3f) um, %d cells from %.3f to %.3f um on the row at %.3f um" \
+            $number [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $cells] [expr {$left / $dbu}] [expr {$right / $dbu}] [expr {$row_y / $dbu}]]
     }
-    if {$worst_cell eq ""} {
-        error "spares: no standard cell to measure"
-    }
-    list [expr {$worst / double($dbu)}] $worst_cell
+    global_connect
+    return $number
 }

@@ -74,7 +74,7 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.odb
 # placement, scan chains and repair with ideal clocks
 place-top: $(TOP)/place.odb $(TOP)/place.png
 
-$(TOP)/place.sum: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/regions.tcl flow/scan_stitch.tcl $(TOP_FLOW) $(TOP_SDC) \
+$(TOP)/place.sum: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/regions.tcl flow/scan_stitch.tcl flow/spares.tcl $(TOP_FLOW) $(TOP_SDC) \
                   $(TOP_TILE_LIB) FORCE
 	$(stamp)
 
@@ -101,7 +101,8 @@ check-floorplan: $(TILE)/floorplan.def $(CHECK_PLACED_TILE) $(CHECK_PLACED_TOP)
 
 # the routed top: free m6 bands, margins and wires over the lower row
 .PHONY: check-routed
-ROUTED_DEF ?= $(CHECK_TOP)/final.def
+# CHECK_TOP is set only after this file is read, so the release's top stands in for it here
+ROUTED_DEF ?= $(or $(CHECK_TOP),$(TOP))/final.def
 check-routed: $(ROUTED_DEF)
 	LEVEL=routed ROUTED_DEF=$(ROUTED_DEF) $(TOP_ENV) $(PNR_RUN) flow/check_floorplan.tcl
 

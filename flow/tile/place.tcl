@@ -129,8 +129,25 @@ foreach engine [lsort -dictionary [dict keys $engines]] {
     incr strip
 }
 
-# first placement, then the scan chains by location, whose port buffers join the band
+# first placement
 global_placement -timing_driven -density $place_density
+
+# spare groups at the centres of a 3 by 4 grid over the outline, fixed, so that detailed
+# placement moves the other cells off them
+source flow/spares.tcl
+set die [$block getDieArea]
+set spare_columns 3
+set spare_rows 4
+set targets {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        lappend targets [list [expr {round([$die xMin] + ($column + 0.5) * [$die dx] / double($spare_columns))}] \
+            [expr {round([$die yMin] + ($row + 0.5) * [$die dy] / double($spare_rows))}]]
+    }
+}
+spare_groups $block $targets
+
+# scan chains by location, whose port buffers join the band
 source flow/scan_stitch.tcl
 edge_members $block $edge
 
@@ -149,8 +166,29 @@ check_placement
 set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -placement
 
-# every port and endpoint constrained in the functional mode
-if {![check_setup -verbose]} {
+# every port and endpoint constrained in the functional mode; the spare flops' clock pins are
+# tied until a change takes them into use, so they are the only unclocked pins allowed
+utl::teeStringBegin
+set constrained [check_setup -verbose]
+set kind ""
+set unexpected {}
+set spare_clocks 0
+foreach line [split [utl::teeStringEnd] \n] {
+    if {[regexp {^Warning: There (?:is|are) [0-9]+ (.+)\.$} $line -> kind]} {
+        if {![string match "unclocked register/latch pin*" $kind]} {
+            lappend unexpected $line
+        }
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+        if {[string match "unclocked*" $kind] && [string match spare_g*/CLK $pin]} {
+            incr spare_clocks
+        } else {
+            lappend unexpected $line
+        }
+    } elseif {[string trim $line] ne ""} {
+        lappend unexpected $line
+    }
+}
+if {!$constrained && ([llength $unexpected] || !$spare_clocks)} {
     error "timing: check_setup finds unconstrained ports or endpoints in the functional mode, see above"
 }
 set report $results/place_report.txt
