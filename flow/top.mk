@@ -62,7 +62,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 # floorplan with tiles, taps, grid, pins and scan flops
 floorplan-top: $(TOP)/floorplan.odb
 
-$(TOP)/floorplan.sum: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/macros.tcl flow/top/power.tcl flow/top/pins.tcl flow/top/bands.tcl \
+$(TOP)/floorplan.sum: $(TOP)/synth.v flow/top/floorplan.tcl flow/top/macros.tcl flow/top/power.tcl flow/top/pins.tcl flow/top/bands.tcl signoff/start/mlsd.def \
                       flow/scan_swap.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) FORCE
 	$(stamp)
 

@@ -1,23 +1,41 @@
-# spine ends
-set spine_bottom [expr {$margin_y + $tile_height}]
-set spine_top [expr {$spine_bottom + $spine_height}]
-set_io_pin_constraint -pin_names [get_ports {eq_data[*] eq_valid}] -region left:$spine_bottom-$spine_top
-set_io_pin_constraint -pin_names [get_ports {fec_data[*] fec_valid}] -region right:$spine_bottom-$spine_top
-
-# south edge
-# each group of south ports enters at the mouth of one of the lower row's middle channels and
-# runs up it to the spine
-foreach {channel ports} $south_channels {
-    lassign [channel_span $channel] left right
-    set_io_pin_constraint -pin_names [get_ports $ports] -region bottom:[expr {$left + $tile_halo}]-[expr {$right - $tile_halo}]
+# release 2.0 keeps every port of release 1.4's top where it stood, since the chip is built on
+# that abstract. Release 1.1 placed them: the sample bus on the spine's west end and the decisions
+# on its east end on M4 and M6, the AHB, scan, clock and reset ports at the mouths of the lower
+# row's middle channels on M5 and M7, and core_clk on the M5 track nearest the die's middle. The
+# frozen start holds them as that run wrote them, one shape a port.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set start_pins {}
+set file [open $pin_start]
+set port ""
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*- (\S+) \+ NET \S+( \+ SPECIAL)?} $line -> name special]} {
+        set port [expr {$special eq "" ? $name : ""}]
+        set shape {}
+    } elseif {$port ne "" && [regexp {^\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+        set shape [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$port ne "" && [regexp {^\s*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+        dict set start_pins $port [list $status $x $y {*}$shape]
+        set port ""
+    }
 }
+close $file
 
-# core clock
-# core_clk enters in the middle channel of the lower row, on an M5 track
-set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_origin [expr {[lindex [$m5_grid getGridX] 0] / double($dbu)}]
-set m5_pitch [expr {([lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]) / double($dbu)}]
-set clock_track [expr {$m5_origin + round(($die_width / 2 - $m5_origin) / $m5_pitch) * $m5_pitch}]
-place_pin -pin_name core_clk -layer M5 -location [list $clock_track 0] -force_to_die_boundary
-
-place_pins -hor_layers $spine_pin_layers -ver_layers $south_pin_layers
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $start_pins $name]} {
+        error "pins: port $name has no pin in $pin_start"
+    }
+    lassign [dict get $start_pins $name] status x y layer x1 y1 x2 y2
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # the database calls a fixed pin firm
+    $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    dict unset start_pins $name
+}
+if {[dict size $start_pins]} {
+    error "pins: [dict size $start_pins] pins of $pin_start name no port, such as [lindex [dict keys $start_pins] 0]"
+}

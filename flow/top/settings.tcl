@@ -25,9 +25,8 @@ set row_min_width 14.0
 set min_routing_layer M2
 set max_routing_layer M7
 
-# pins
-set spine_pin_layers {M4 M6}
-set south_pin_layers {M5 M7}
+# pins, as release 1.4's top placed them
+set pin_start signoff/start/mlsd.def
 # south ports by channel of the lower row: test inputs, AHB with clocks and resets, test outputs
 set south_channels {
     2 {scan_in* scan_en}
