@@ -394,3 +394,27 @@ and fill.
      - 
      - 
      - ``power_estimate.rst``, ``power_r5.rst``
+   * - W2
+     - mlsd_tile
+     - 784595a
+     - power trials at placement: the sample edge gate, survivors in place and output gate gave 11.27 mW, packed candidates 9.96 mW against 13.83 for release 1.4; slower clock trees and a shared multiplier were tried and left out
+     - +45.5 (placed)
+     - 0
+     - 
+     - 
+     - 
+     - 30,393 synthesized
+     - 
+     - ``release20.rst``
+   * - S8
+     - mlsd_tile
+     - cf78883
+     - tile of release 2.0 before its spare groups, full sign-off: 28 checks passed, record failed on release 1.4's figures; power 9.3303 mW against the 10.96 mW goal
+     - +73.9
+     - 0
+     - +9.8 (FF)
+     - 
+     - 0 router violations; drc passed
+     - 30,393 synthesized, 35,137 placed
+     - 4,793.9
+     - ``release20.rst``

@@ -12,7 +12,8 @@ tb/saturation/saturation_tb.sv.
 Changes beyond the patches:
 
 - REVISION reads 0x00000200 (major 2, minor 0) in the RTL, the model and the
-  interface description. The RTL answers it in the slave's ordinary read
+  interface description. The model differs from release 1.4's patched model
+  in that value alone; the latency stays 75 cycles. The RTL answers it in the slave's ordinary read
   decode, after ID, in place of the OR at the hrdata D pins that release 1.4
   took from spare cells; the answer is the same for every access.
 - The top's configuration signoff/mlsd.toml takes the three planted faults
