@@ -106,11 +106,11 @@ column (x = 114 um) and east of the last power bump column (x = 549.5 um),
 the net without a column has three rows in four (plan, Top grid). Every M8
 and M9 strap is a supply pin of the top's abstract.
 
-In the testbench's sustained workload (64 beats in 65 cycles) the detector
-draws 240.0 mW at TT, 13.70 mW of it in each tile (run R2). The
-static drop is shared out as 1% of the supply in the tile and 2% in the top.
-The sign-off run feeds the top over every M9 strap, and gives 0.86% in
-the top and 0.71% in the tile, 1.57% in all.
+In the testbench's sustained workload (64 beats in 65 cycles) release 2.0's
+detector draws 168.5 mW at TT, 9.22 mW of it in each tile (run S9; release
+1.4 drew 240.0 mW with 13.70 mW a tile). The static drop is shared out as 1%
+of the supply in the tile and 2% in the top. The sign-off run feeds the top
+over every M9 strap, and gives 0.58% in the top and 0.45% in the tile.
 
 Bumps
 ~~~~~
@@ -134,8 +134,9 @@ which fails the target when the command fails.
 ===================  ================  ================  ============================  ======
 feed                 VDD               VSS               configuration                 run
 ===================  ================  ================  ============================  ======
-every M9 strap       0.43% (3.0 mV)    0.86% (6.0 mV)    signoff/mlsd.toml             R2
-bumps, 124.416 um    1.54% (10.8 mV)   2.36% (16.5 mV)   signoff/mlsd_bumps124.toml    R2
+every M9 strap       0.29% (2.0 mV)    0.58% (4.1 mV)    signoff/mlsd.toml             S9
+bumps, 124.416 um    1.05% (7.4 mV)    1.64% (11.5 mV)   signoff/mlsd_bumps124.toml    S9
+bumps, 124.416 um    1.54% (10.8 mV)   2.36% (16.5 mV)   release 1.4's current         R2
 bumps, 207.36 um     5.43% (38.0 mV)   5.92% (41.5 mV)   signoff/mlsd_bumps207.toml    G3
 ===================  ================  ================  ============================  ======
 
@@ -144,7 +145,9 @@ The 207.36 um figure (146.6 um between neighbours, 6 bumps of each rail) is
 a recorded figure of run G3 on the same layout, run with ``--only power,ir
 -j 4`` and not a step of the sign-off target.
 
-The top misses its 2% share on VSS with bumps at 124.416 um. The worst tile
+With release 2.0's current the top holds its 2% share with bumps at 124.416 um
+(run S9), and the rest of this section explains release 1.4's miss of 2.36%
+on VSS, whose cause stands. The worst tile
 is u_tile_8, at the west end of the lower row. The centred pattern leaves
 114 um between the first ground column and the west edge (and as much
 between the last power column and the east edge), and there the current

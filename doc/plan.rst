@@ -534,6 +534,11 @@ the inverters from the spine ranks to the tiles' sample inputs, with their
 slew buffers. The layout adds 12,900 cells to the top's own logic, mostly slew
 buffers on the 280-bit sample bus and its fanout to 16 tiles.
 
+Release 2.0's tile synthesizes to 30,585 cells, 2,278 fewer than release
+1.4's, since the packed candidates take 576 flops and the logic that formed 64
+saturated metrics an engine, and the sign-off counts 34,815 placed cells in
+the routed tile (run S9).
+
 Setting of D
 ~~~~~~~~~~~~
 
@@ -898,6 +903,8 @@ all                        3.47
 =========================  ==========  ===========  ===========================
 
 With these the tile is expected at about 10.2 mW, 0.7 mW inside its goal.
+It measured 9.22 mW in its sign-off with the spare groups, 32.7% below
+release 1.4 (run S9; the units in run record Release 2.0 respin).
 The clock tree keeps its settings (leaf slew 40 ps, skew 20 ps), since the
 gates above already take its busiest leaves and a slower tree would move the
 tile's insertion delay, which the top's tree balances against.

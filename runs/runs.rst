@@ -418,3 +418,15 @@ and fill.
      - 30,393 synthesized, 35,137 placed
      - 4,793.9
      - ``release20.rst``
+   * - S9
+     - both
+     - a2952a8
+     - record run of release 2.0, make signoff --record: tile and top SIGNOFF PASS, frozen 0 changes at both levels, goals held (tile 9.222 mW of at most 10.96, lane 168.48 of 197, top's own 20.93 of 21.6); bump drop passed (VSS 1.64%) and its stale pending row was removed; every own check passing, the tile's utilization open as listed
+     - tile +52.4, top +163.7, flat +38.9
+     - 0
+     - tile +9.6, top +9.7 (FF)
+     - 
+     - 0 router violations; drc passed at both levels
+     - tile 30,585 synthesized, 34,815 placed; top 9,152 synthesized, 20,978 placed, spares included
+     - tile 4,788.3; top 2,888.0
+     - ``release20.rst``

@@ -4,20 +4,21 @@ mlsd,bench_latency_cycles,75
 mlsd,bench_latency_spread_cycles,0
 mlsd,bench_symbols_per_cycle,39.3846
 mlsd,bench_window_symbols,40
-mlsd,cell_area_um2,2791.69
+mlsd,cell_area_um2,2887.96
 mlsd,core_area_um2,134825
 mlsd,die_area_um2,216962
-mlsd,excepted_endpoints,784
+mlsd,excepted_endpoints,788
 mlsd,exceptions,14
-mlsd,hold_slack_ns,0.010233
+mlsd,hold_slack_ns,0.009697
 mlsd,latency_beyond_window,35
 mlsd,max_delays_ns,1.25
+mlsd,own_power_mw,20.9269
 mlsd,period_ns,1.25
-mlsd,power_mw,239.999
-mlsd,setup_slack_ns,0.1696
-mlsd,synth_cells,8940
-mlsd,timed_endpoints,24093
-mlsd,wire_length_um,1.15613e+06
+mlsd,power_mw,168.479
+mlsd,setup_slack_ns,0.163689
+mlsd,synth_cells,9152
+mlsd,timed_endpoints,24137
+mlsd,wire_length_um,1.15432e+06
 mlsd_counter_clear,bench_dropped_windows,0
 mlsd_counter_clear,bench_latency_cycles,75
 mlsd_counter_clear,bench_latency_spread_cycles,0
@@ -80,18 +81,18 @@ mlsd_tile,bench_latency_cycles,75
 mlsd_tile,bench_latency_spread_cycles,0
 mlsd_tile,bench_symbols_per_cycle,39.3846
 mlsd_tile,bench_window_symbols,40
-mlsd_tile,cell_area_um2,5170.29
+mlsd_tile,cell_area_um2,4788.31
 mlsd_tile,core_area_um2,8207.78
 mlsd_tile,die_area_um2,8308.5
 mlsd_tile,excepted_endpoints,0
 mlsd_tile,exceptions,2
-mlsd_tile,hold_slack_ns,0.009109
+mlsd_tile,hold_slack_ns,0.009626
 mlsd_tile,period_ns,1.25
-mlsd_tile,power_mw,13.6992
-mlsd_tile,setup_slack_ns,0.062456
-mlsd_tile,synth_cells,32863
-mlsd_tile,timed_endpoints,26398
-mlsd_tile,wire_length_um,184796
+mlsd_tile,power_mw,9.22204
+mlsd_tile,setup_slack_ns,0.052385
+mlsd_tile,synth_cells,30585
+mlsd_tile,timed_endpoints,24242
+mlsd_tile,wire_length_um,169580
 mlsd_tile_spares,bench_dropped_windows,0
 mlsd_tile_spares,bench_latency_cycles,75
 mlsd_tile_spares,bench_latency_spread_cycles,0

@@ -12,15 +12,38 @@ adaptation and the AHB-Lite registers.
 
 ![Routed top level](doc/images/mlsd_final.png)
 
-The source holds the function of release 1.4: the changes of releases 1.2
-to 1.4, made as ECOs on the routed top, are merged into its RTL, model,
-documents, configurations and testbench, and REVISION reads 0x00000200 for
-release 2.0 (doc/interface.rst, Registers). Release 2.0 is a respin of both
-levels from this source that cuts the tile's power. It is in work and not yet
-signed off, so the targets below are still those of release 1.4, from run R5
-at commit e090fa9. The merge was checked by the sign-off command's lock,
-design and bench checks, the saturated-counter run and the reset-pulse run on
-the source (run M1, runs/source_merge.rst).
+Release 2.0 is built from its own source, which holds the function of
+release 1.4 (the changes of releases 1.2 to 1.4, once ECOs on the routed top,
+are merged into its RTL, model, documents, configurations and testbench, run
+M1), and REVISION reads 0x00000200 (doc/interface.rst, Registers). It is a
+respin of both levels that cuts the tile's power by a third. The sample and
+coefficient edge registers load only after a strobe of the tile, the
+survivors are written in place, a column a step, and clocked in groups of
+five columns, the candidate metrics are packed from 24 to 15 bits for each
+predecessor and decision, and the output register is clocked only around a
+readout (doc/plan.rst, Power). Spare groups are placed with the design at
+both levels, 12 in the tile and 13 at the top, each one abutted run with its
+tie cell. The tile keeps release 1.4's outline, pins and pin order, and the
+top its ports, pins, pin order and outline, which both levels' frozen checks
+hold with 0 changes.
+
+The record run of release 2.0, `make signoff SIGNOFF_OPTIONS=--record` at
+commit a2952a8 (run S9), gave SIGNOFF PASS for the tile and for the top. The
+tile draws 9.222 mW against its goal of 10.96 mW and release 1.4's
+13.700 mW (-32.7%), and the lane 168.48 mW against its goal of 197 mW and
+240.05 mW (-29.8%); the top's own cells draw 20.93 mW against at most 21.6.
+Every check of the project's own passed: floorplan (with the tile's 53.7%
+utilization open, as listed), routed top, views, scan shift of 37 chains,
+four-state, flat timing in both modes at both corners, level figures, the
+equivalence proofs of both routed levels, the saturated-counter run, the
+reset-pulse run and the clock gate bench. With bumps at 124.416 um the top
+drops 1.64% on VSS and 1.05% on VDD, inside its 2% share, so release 1.4's
+listed miss of 2.36% is gone with the lower current. The bump step of S9
+failed only on that pending row, which nothing failed under any more; the
+row is removed, and the step run again without it passed both rails. The
+release run, `make release` from a clean clone, is still to be made, so
+release 2.0 is not released yet, and the targets below come from run S9
+(runs/release20.rst).
 
 Release 1.4 is commit e090fa9. It adds REVISION at 0x020, a read-only
 constant of the fabric domain that reads 0x00000104 there, made in metal
@@ -48,35 +71,34 @@ both levels.
 
 ## Targets
 
-Release 1.4's figures, from run R5 at commit e090fa9; release 2.0 is not yet
-measured.
+Release 2.0's figures, from its record run S9 at commit a2952a8; release
+1.4's are in run R5 (runs/eco_revision.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +62.5 ps, top +169.7 ps worst setup slack | R5 |
-| hold, FF | no negative slack | tile +9.1 ps, top +10.2 ps | R5 |
-| flat timing across the hierarchy | no negative slack | func and shift at SS and FF pass | R5 |
-| tile size, synthesized | about 33,000 cells | 32,863 | R5 |
-| top size, own logic, synthesized | about 9,000 cells | 8,989 (the patched RTL) | R5 |
-| total size, placed, taps and fill left out | about 628,000 cells | 626,803 (16 tiles of 37,919 and 20,099 in the top, 11 of them spares in use), and 4,149 unused spare cells | R5 |
-| spare cells | none specified | tile 192 (0.42% of its cell area), top 1,088 (4.35%), within 30 and 80 um of every cell; 11 of the top's in use since release 1.4 | E2, E3, R5 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2 | R5 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2 | R5 |
-| tile utilization at the floorplan | 58% | 57.9% | R5 |
-| channels between tiles | at most 12 um | 10.368 um | R5 |
-| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them, free across the die | R5 |
-| SLVT share | at most 25% a level | 0% at both levels | R5 |
-| static IR drop, tile | 1% | 0.71% | R5 |
-| static IR drop, top, every M9 strap fed | 2% | VSS 0.86% | R5 |
-| static IR drop, top, bumps at 124.416 um | 2% | VSS 2.36%, missed, listed in signoff/pending | R5 |
-| static IR drop, both levels | 3% | 1.57% | R5 |
-| sustained throughput | at least 33.21 symbols a cycle | 39.38 | R5 |
-| dropped windows in the sustained run | 0 | 0 | R5 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | R5 |
-| release 1.3's change, cells added, removed and moved, nets rerouted | the goals: tile 192, 0, 0, 60; top 1,107, 0, 0, 1,000 at most | tile 192, 0, 0, 46 (R5); top 1,107, 0, 0, 975 (R4) | R4, R5 |
-| release 1.4's change, cells added, removed, resized and moved, nets rerouted | the goals: 0, 0, 0, 0, 45 at most, base layers kept | 0, 0, 0, 0, 41; base layers 0 changes | R5 |
-| release 1.4's new paths, setup and hold | no negative slack | +633.0 ps at SS, +123.6 ps at FF | E4 |
-| sign-off | SIGNOFF PASS at both levels | spared tile and changed top SIGNOFF PASS with the release bars | R5 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +52.4 ps, top +163.7 ps worst setup slack | S9 |
+| hold, FF | no negative slack | tile +9.6 ps, top +9.7 ps | S9 |
+| flat timing across the hierarchy | no negative slack | func SS setup +38.9 ps, FF hold +10.0 ps; shift passes at SS and FF | S9 |
+| tile power, sustained workload | at most 10.96 mW (release 2.0's goal) | 9.222 mW (release 1.4: 13.700) | S9 |
+| lane power, sustained workload | at most 197 mW, the top's own cells at most 21.6 mW | 168.48 mW, own cells 20.93 mW (release 1.4: 240.05 and 20.85) | S9 |
+| tile size, synthesized | about 33,000 cells | 30,585 | S9 |
+| top size, own logic, synthesized | about 9,000 cells | 9,152 | S9 |
+| total size, placed, taps and fill left out | about 628,000 cells | 574,738 (16 tiles of 34,623 and 20,770 in the top) and 3,280 spare cells | S9 |
+| spare cells | none specified | tile 192 in 12 groups, top 208 in 13 groups (0.47% and 0.86% of the functional cells' area), within 29.3 of 30 um and 77.5 of 80 um of every cell | S9 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2, release 1.4's pins and pin order | S9 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2, release 1.4's ports and pins | S9 |
+| tile utilization at the floorplan | 58% | 53.7% in release 1.4's outline, missed, listed in signoff/pending | S9 |
+| channels between tiles | at most 12 um | 10.368 um | S9 |
+| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them | S9 |
+| SLVT share | at most 25% a level | 0% at both levels | S9 |
+| static IR drop, tile | 1% | 0.45% | S9 |
+| static IR drop, top, every M9 strap fed | 2% | 0.58% | S9 |
+| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.05%, VSS 1.64% | S9 |
+| static IR drop, both levels | 3% | 1.03% | S9 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.38 | S9 |
+| dropped windows in the sustained run | 0 | 0 | S9 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | S9 |
+| sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS in the record run; release run not yet made | S9 |
 
 ## Closed and open
 
@@ -88,6 +110,20 @@ Closed in the source for release 2.0:
   reset-pulse runs are runs of the source (`make saturation`, `make
   bench-resets`), and the own check of the reset-pulse run no longer remakes
   a change's copy, which had emptied the copy's runs/signoff.csv (run S6).
+
+Closed in the record run of release 2.0 (run S9):
+
+- The tile draws 9.222 mW, 32.7% less than release 1.4 and inside its goal
+  of 10.96 mW, and the lane 168.48 mW. The changes were reviewed as a plan
+  and as RTL (design review, W1 to W12 and X1 to X3), judged at placement by
+  an estimate of the project's own (runs W1 and W2), and the power-only
+  faults that the locked bench cannot see are caught by the clock gate bench.
+- Spare groups are placed with the design, each one abutted run with its tie
+  cell, so the tie nets are short and routed with the design, and the top's
+  groups take 0.86% of its own cell area against 4.35% in release 1.3.
+- REVISION comes from the RTL, in the slave's read decode (design review,
+  W12 and V12).
+- With bumps at 124.416 um the top holds its 2% share (VSS 1.64%).
 
 Closed in release 1.4:
 
@@ -158,16 +194,15 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- Release 2.0, the respin of both levels from the source with the tile's
-  power cut by a fifth (at most 10.96 mW against release 1.4's 13.70 mW) and
-  spare groups placed with the design, is in work. Until it is signed off,
-  the source's layouts are unmeasured and the targets above are release
-  1.4's.
-- In release 1.4 the REVISION decode takes its gates from the two groups by
-  one centre, so its chain crosses between them four times, and one NOR2xp33
-  drives about 30 um at 293 ps of slew (design review, V12). Release 2.0
-  builds REVISION from its RTL. The bench's REVISION checks
-  tell release 1.3 apart only by the value (testbench notes, Known misses).
+- Release 2.0 has its record run (S9) but not yet its release run, `make
+  release` from a clean clone at the same commit, so it is not released.
+- The tile fills 53.7% of its core at the floorplan against the starting
+  utilization of 58%, since release 2.0 keeps release 1.4's outline for its
+  abstract and has fewer cells; listed in signoff/pending.
+- The power estimate before routing was 7.9% above release 2.0's tile
+  sign-off, against 1.7% on release 1.4 (run record Release 2.0 respin).
+- The bench's REVISION checks tell release 1.3 apart only by the value
+  (testbench notes, Known misses).
 - The end bound of the ERROR window is derived from the constraints' bounds
   on the core_rst_n path and the core-up crossing; no run simulates those
   delays (design review, R6). The reset_pulses run uses one seed, one clock
@@ -175,28 +210,20 @@ Open:
   and reports its two pulses in test mode without judging them.
 - Release 1.3's changed top missed its goal on nets_rerouted: the goal was
   set at 184 before its run, the run rerouted 975 nets, and the goal was then
-  raised to 1,000, which release 1.3 keeps. The cause stands in that
-  release: the 68 tie nets have 38 pins each, and each group's cells are
-  spread over the fill of the dense spine, so the router moved hundreds of
-  neighbours while it cleared its own violations on them (run E3). A later
-  respin would place the groups before routing, each group's cells abutted
-  in one run of sites with a tie cell for every few cells, so that the tie
-  nets are short and routed with the design. The spare groups of the top
-  take 4.35% of the top's own cell area, since every grid cell that holds
-  top cells gets a group.
+  raised to 1,000, which release 1.3 keeps (run E3). Release 2.0 places its
+  spare groups with the design, so a later change starts from short tie
+  nets that are already routed.
 - The bench does not see a clear lost to a fabric reset, or one acknowledged
   before a core reset's ERROR window opens, with its clocks (testbench
   notes, Known misses).
-- With bumps on the block at 124.416 um the top drops 2.36% on VSS, over its
-  2% share. Three grids were judged and the best kept (runs G1 to G3). The
-  worst tile stands in the west end of the lower row, 72 um from the first
-  ground column, and the current crosses those 114 um of the die's edge on M8
-  alone. No coarser or finer centred pattern that was run holds 2% (the
-  integration notes, Bumps). A chip that puts its bumps on the block needs a
-  bump column of each net near both edges or a redistribution layer above
-  M9. The sign-off run itself feeds every M9 strap and passes.
-- At 207.36 um the top drops 5.43% on VDD and 5.92% on VSS (run G3, a
-  recorded figure), against 24.8% and 27.4% in release 1.0.
+- At 124.416 um the top drew 2.36% on VSS in releases 1.1 to 1.4 (runs R2,
+  R4 and R5), over its 2% share: the outer ground columns stand 114 um in
+  from the die's edges, and the current reaches the edge tiles on M8 alone.
+  Release 2.0's lower current brings it to 1.64%, but the cause stands, and
+  a chip that puts its bumps on the block still gains from a bump column of
+  each net near both edges (the integration notes, Bumps).
+- At 207.36 um release 1.4's top dropped 5.43% on VDD and 5.92% on VSS (run
+  G3, a recorded figure); release 2.0 was not run at that pattern.
 - The timing views give core_rst_n no usable arc, since the constraints bound
   it by set_max_delay with the clock latency ignored. The chip keeps that
   bound, and the view check lists the port.
@@ -246,6 +273,8 @@ files into build/.
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to runs/signoff.csv |
 | `make release` | the same with the release bars, against that record |
 | `make saturation`, `make bench-resets` | the saturated-counter run and the reset-pulse run, outside the sign-off bench |
+| `make gating` | the clock gate bench of the tile, beside the locked bench (testbench notes) |
+| `make power-estimate-tile` | the tile's power before routing, on the workload's activity from the RTL (`make power-activity`), at placement by default (runs/power_estimate.rst) |
 | `make pictures` | the layout pictures in doc/images |
 | `make signoff ECO=NAME` | a later change, eco/NAME.patch and eco/NAME.tcl, built on the routed top and signed off in its copy (eco/README.rst) |
 
@@ -261,6 +290,7 @@ The test command, which CI runs on a clean clone:
 It runs the sign-off checks lock, design, bench, coverage and mutants at both
 levels, the tile's flow through placement with its gates, the equivalence
 proof of the placed tile netlist, the early sign-off of both levels, the
-floorplan check, the saturated-counter run and the reset-pulse run, and
-closes with a count of passed and failed steps. The top's bench and mutants,
-half of the time, run beside the other steps, which run in turn.
+floorplan check, the saturated-counter run, the reset-pulse run and the
+clock gate bench, and closes with a count of passed and failed steps. The
+top's bench and mutants, half of the time, run beside the other steps, which
+run in turn. On this machine it takes about 11 minutes.
