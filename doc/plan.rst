@@ -313,6 +313,20 @@ crossing is a two-flop synchronizer on a request or acknowledge level, with
 data held stable while it is sampled. Crossings and the asynchronous reset
 are bounded by set_max_delay of 1.25 ns.
 
+The data stay held across resets too. The core reloads its read snapshot
+only as it raises the read request after the slave has released the last one,
+so the slave sees the request low whenever the word changes. A core reset
+drops the request without an acknowledge, and the slave sees it fall within
+one core_clk cycle plus three fab_clk edges, at most 7 core_clk cycles with
+the slowest fab_clk allowed. The core therefore holds the word from the
+internal reset until it reports itself up, at least 13 core_clk cycles after
+the reset starts, and a copy that the slave takes on the old request holds
+the values from before the reset. A fabric reset drops the acknowledge
+without a release, so the core can reload the word while the slave, in reset
+or just after it, still sees the old request. Such a copy is never read,
+because the shadows are marked valid only by a copy that follows a completed
+handshake.
+
 Resets
 ------
 
@@ -347,8 +361,10 @@ core enters reset ends with ERROR, or with OKAY where the core acknowledged it
 before the slave saw the reset. The core takes no write for eleven cycles
 after the internal reset is released, and then none until the fabric's write
 request has fallen, so a write that was in the handshake when a reset began
-never takes effect after it, for a reset of any length. Reads of core registers after the core leaves reset wait
-until a complete new copy of the core's registers has reached the shadows.
+never takes effect after it, for a reset of any length. The read snapshot
+holds its values from before the reset until the core is up again (Clocks).
+Reads of core registers after the core leaves reset wait until a complete new
+copy of the core's registers has reached the shadows.
 
 Fabric reset
 ~~~~~~~~~~~~

@@ -137,8 +137,11 @@ module mlsd_core_registers (
     end
   end
 
+  // a reset drops the request without an acknowledge while the fabric may
+  // still see it high, so the word is held until core up rises, when the
+  // fabric has seen the request fall
   always_ff @(posedge clock) begin
-    if (!snapshot_request && !acknowledge_sync) begin
+    if (core_up && !snapshot_request && !acknowledge_sync) begin
       snapshot <= {late_count, drop_count, beat_count, applied, step_p, step_a, coef_p2, coef_p1, coef_a, adapt_shift, adapt_enable};
     end
   end
