@@ -173,10 +173,12 @@ Reset and bring-up
 
 The two resets are independent, and each can be applied alone while the other
 domain runs. fab_rst_n is released synchronously to fab_clk, as AHB-Lite
-requires, after at least four fab_clk cycles low, and a transfer in the first
+requires, after at least four fab_clk cycles and at least six core_clk cycles
+low, and a transfer in the first
 cycle after its release is accepted. core_rst_n may fall at any time and is
 released through the core reset synchronizer, and fab_clk must keep running
-from its fall until the end bound below. At power-up both are held low
+from its fall until the end bound below. fab_clk must not stop while
+fab_rst_n is high. At power-up both are held low
 until both clocks run. The first beat after core_rst_n rises is sampled at the
 fifth rising core_clk edge with core_rst_n high.
 

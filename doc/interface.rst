@@ -97,7 +97,8 @@ one, since a probing write clears the counter and moves APPLIED.
 
 Reads of core registers come from shadows in the fabric domain, which the
 core refreshes continuously over the handshake. BEATS, DROPS, LATE and COEF
-are therefore a recent copy, at most 32 core cycles old. A read of CTRL,
+are therefore a recent copy, at most 32 core cycles old at the fab_clk edge
+that ends the read. A read of CTRL,
 STEP or APPLIED after a write has completed returns the written value.
 
 DROPS and LATE (kind WC) read like RO registers, and a write to either sets
@@ -164,9 +165,9 @@ most 9 core_clk cycles after the internal reset starts. A write that is in
 the handshake when a core reset begins ends with ERROR, or with OKAY where the
 core acknowledged it before the window opened, and the reset then returns
 every field and APPLIED to its reset value. Such a write never takes effect
-after the reset, for a reset of any length. The hold assumes a fab_clk period
-of at most twice the core_clk period, and a fab_clk that runs from the fall
-of core_rst_n to the end bound.
+after the reset, for a reset of any length. The hold assumes the clock
+periods that the specification allows (Clocks), and a fab_clk that runs from
+the fall of core_rst_n to the end bound.
 
 =========================================  ===================================================
 access start, against core_rst_n           response to a core-register access
@@ -219,7 +220,8 @@ core-register access waiting when the core enters    ERROR, or OKAY where the co
 reset                                                window opened; the reset returns every field and
                                                      APPLIED to its reset value, and no write is applied
                                                      after the reset
-write waiting when the fabric enters reset           applied whole or not at all; APPLIED tells which
+write waiting when the fabric enters reset           applied whole before fab_rst_n rises, or not at all;
+                                                     APPLIED tells which
 read in the first cycle after fab_rst_n rises        accepted; waits until the shadows are refilled
 first beat after core_rst_n rises                    sampled at the fifth rising edge with core_rst_n high
 write and a beat in the same core cycle              the write applies from the next beat after the one in the

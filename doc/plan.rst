@@ -128,7 +128,7 @@ half up:
 .. math:: t(s, s') = L(s') + \lfloor (A \cdot L(s) + 8) / 16 \rfloor
 
 The error of a branch from u to s at time j is e = y(j) - t(u, s), an
-integer from -111 to 110.
+integer from -111 to 109.
 
 Noise prediction
 ~~~~~~~~~~~~~~~~
@@ -307,7 +307,10 @@ core clock     core_clk  1.25 ns     10 ns    30 ps / 8 ps
 fabric clock   fab_clk   2.5 ns      10 ns    75 ps / 8 ps (shift: 30 / 8)
 =============  ========  ==========  =======  ===============================
 
-The two clocks are asynchronous. The fabric domain holds only the AHB-Lite
+The two clocks are asynchronous. Either clock can run slower than its
+functional period, never faster, as long as the fab_clk period is at most
+twice the core_clk period. fab_clk must not stop while fab_rst_n is high,
+since the read shadows are refreshed only while it runs. The fabric domain holds only the AHB-Lite
 slave, the request side of the write handshake and the read shadows. Every
 crossing is a two-flop synchronizer on a request or acknowledge level, with
 data held stable while it is sampled. Crossings and the asynchronous reset
@@ -372,12 +375,12 @@ Fabric reset
 fab_rst_n is HRESETn. It is released synchronously to ``fab_clk`` by the
 system, as AHB-Lite requires, and is used directly as the fabric domain's
 synchronous reset, timed like the AHB inputs. It must stay low for at least
-four ``fab_clk`` cycles. A transfer in the first cycle after its release is
+four ``fab_clk`` cycles and at least six ``core_clk`` cycles. A transfer in the first cycle after its release is
 accepted.
 
 The core keeps running with its configuration during a fabric reset. A write
-still waiting in the handshake when the fabric enters reset is either applied
-whole or not at all (APPLIED tells which). The shadows are marked invalid, and
+still waiting in the handshake when the fabric enters reset is applied whole
+before fab_rst_n rises, or not at all (APPLIED tells which). The shadows are marked invalid, and
 a read of a core register after the fabric leaves reset waits until a complete
 new copy has crossed, so it never returns a value that the core is not using.
 
