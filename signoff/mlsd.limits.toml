@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 14,000 cells of its own; ceiling of twice that
-cells = 28000
+# planned 14,000 cells of its own
+cells = 14000
 
 # crossings and asynchronous resets
 [timing]

@@ -104,5 +104,6 @@ reason = "held in the core while the snapshot request is high, and copied once t
 # AHB-Lite inputs that the slave has no use for
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hwdata", "htrans[0]"]
-reason = "bursts are taken as single transfers, so SEQ and NONSEQ are alike and only htrans[1] is read; protection is not used; write data bits outside the register fields are ignored"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+         "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "bursts are taken as single transfers, so SEQ and NONSEQ are alike and only htrans[1] is read; protection is not used; hwdata bits 14, 15 and 24 to 31 lie in no field of a writable register, so they are ignored"

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 26,000 cells; ceiling of twice that
-cells = 52000
+# planned 26,000 cells
+cells = 26000
 
 # core clock, functional
 [[timing.clock]]
