@@ -86,7 +86,7 @@ include tools/equiv.mk
 # the change's copy and run in turn; a step whose status is missing counts as failed.
 .PHONY: ci bench-top bench-tile
 CI_BESIDE = bench-top
-CI_STEPS = bench-tile saturation bench-resets gating place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_STEPS = bench-tile saturation bench-resets gating reset-race place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 CI_LOGS = $(BUILD)/ci
@@ -365,6 +365,18 @@ bench-resets:
 	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/reset_pulses.log | head -20; tail -2 $(SIM_BUILD)/reset_pulses.log; \
 	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/reset_pulses.log)" = "BENCH PASS"
 
+# a core reset falling while a read waits behind a write of the same register, swept over the
+# read's handshake; its last line must be BENCH PASS. It runs in the folder it is called in, so that
+# a fault planted in a copy is run there.
+.PHONY: reset-race
+reset-race:
+	@mkdir -p $(SIM_BUILD)
+	@test -f tb/reset_race/reset_race_tb.sv || { echo "FAIL reset-race: no reset race bench"; exit 1; }
+	@timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) -f tb/files.f tb/reset_race/reset_race_tb.sv $(SIM_TOP) reset_race_tb \
+	  > $(SIM_BUILD)/reset_race.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/reset_race.log; tail -2 $(SIM_BUILD)/reset_race.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/reset_race.log)" = "BENCH PASS"
+
 # the whole sign-off of both levels from a clean build, the top's drop with the supply fed at
 # flip-chip bumps, and the project's own checks; every part runs, and any failure fails the
 # target. A change after the release (ECO=NAME, eco/) is signed off in its patched copy instead.
@@ -372,7 +384,7 @@ bench-resets:
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures \
-             equiv-top equiv-final-tile saturation bench-resets gating
+             equiv-top equiv-final-tile saturation bench-resets gating reset-race
 
 ifeq ($(ECO),)
 signoff: gds-tile gds-top views

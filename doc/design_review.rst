@@ -790,3 +790,51 @@ survive and are not equivalent are listed below.
        the step counter is 0 outside a window. The clock gate bench sees the
        early group by its clock edges.
      - clock gate bench
+
+Findings on the read snapshot
+-----------------------------
+
+A read that raced the start of a core reset was answered from a snapshot word
+that the core reloaded while the slave copied it. The case was traced in the
+RTL and reproduced by a bench of its own (run B1), which fails on the earlier
+RTL and passes on the current one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - A STEP write of 0xb9057d07 ends OKAY, a read of STEP waits behind it,
+       and core_rst_n falls 19.614 ns after the write ended, 0.386 ns before
+       a rising edge of both clocks. The internal reset drops the read
+       request without an acknowledge, the core reloads its snapshot word
+       with the reset state, and the slave copies it at the same edge on the
+       request it still sees. The read ends OKAY with 0x00100010, STEP's
+       reset value, and on silicon the copy can mix both words.
+     - serious
+     - The core loads its snapshot word only while it reports itself up, at
+       least 13 core cycles after the internal reset starts, when the slave
+       has seen the request fall (specification, Clocks).
+     - read race bench (``make reset-race``), in CI and the own checks; it
+       fails 111 of 4,130 cases on the earlier RTL (run B1)
+   * - Y2
+     - After a reset of a few cycles the core reloaded the word and raised a
+       new request at the release, while the slave could still see the
+       request from before the reset.
+     - serious
+     - The same fix: the word does not change before the core is up.
+     - read race bench, resets of 0.4 ns to 8 core cycles
+   * - Y3
+     - A fabric reset drops the acknowledge without a release, so the core
+       can reload its word while the slave, in reset or just after it, still
+       sees the old request and copies it.
+     - none
+     - None needed: the shadows are marked valid only by a copy that
+       follows a completed handshake, so that copy is never read. The
+       specification says so (Clocks).
+     - not simulated, since no port shows the copy
