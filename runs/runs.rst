@@ -430,3 +430,27 @@ and fill.
      - tile 30,585 synthesized, 34,815 placed; top 9,152 synthesized, 20,978 placed, spares included
      - tile 4,788.3; top 2,888.0
      - ``release20.rst``
+   * - B1
+     - mlsd
+     - c24183a
+     - read race bench on the RTL before the snapshot hold: 111 of 4,130 cases fail, the reported falls among them; all pass on the fixed RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``read_snapshot.rst``
+   * - S10
+     - both
+     - 2a9e780
+     - record run with the snapshot hold, the locked limits and the narrowed hwdata waiver, make signoff --record: tile and top SIGNOFF PASS, frozen 0 changes, goals held (tile 9.222 mW, lane 168.23, top's own 20.68); bump drop passed (VSS 1.65%); every own check passing, the read race bench included, the tile's utilization open as listed
+     - tile +52.4, top +187.0, flat +38.9
+     - 0
+     - tile +9.6, top +11.5 (FF)
+     - 
+     - 0 router violations; drc passed at both levels
+     - tile 30,585 synthesized, 34,815 placed; top 9,000 synthesized, 20,031 placed, spares included
+     - tile 4,788.3; top 2,822.5
+     - ``read_snapshot.rst``

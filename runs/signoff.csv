@@ -4,21 +4,21 @@ mlsd,bench_latency_cycles,75
 mlsd,bench_latency_spread_cycles,0
 mlsd,bench_symbols_per_cycle,39.3846
 mlsd,bench_window_symbols,40
-mlsd,cell_area_um2,2887.96
+mlsd,cell_area_um2,2822.48
 mlsd,core_area_um2,134825
 mlsd,die_area_um2,216962
 mlsd,excepted_endpoints,788
 mlsd,exceptions,14
-mlsd,hold_slack_ns,0.009697
+mlsd,hold_slack_ns,0.011547
 mlsd,latency_beyond_window,35
 mlsd,max_delays_ns,1.25
-mlsd,own_power_mw,20.9269
+mlsd,own_power_mw,20.6763
 mlsd,period_ns,1.25
-mlsd,power_mw,168.479
-mlsd,setup_slack_ns,0.163689
-mlsd,synth_cells,9152
+mlsd,power_mw,168.228
+mlsd,setup_slack_ns,0.186989
+mlsd,synth_cells,9000
 mlsd,timed_endpoints,24137
-mlsd,wire_length_um,1.15432e+06
+mlsd,wire_length_um,1.14935e+06
 mlsd_counter_clear,bench_dropped_windows,0
 mlsd_counter_clear,bench_latency_cycles,75
 mlsd_counter_clear,bench_latency_spread_cycles,0

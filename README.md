@@ -15,35 +15,42 @@ adaptation and the AHB-Lite registers.
 Release 2.0 is built from its own source, which holds the function of
 release 1.4 (the changes of releases 1.2 to 1.4, once ECOs on the routed top,
 are merged into its RTL, model, documents, configurations and testbench, run
-M1), and REVISION reads 0x00000200 (doc/interface.rst, Registers). It is a
+M1), and REVISION reads 0x00000200 (Saintes-MLSD interface, Registers). It is a
 respin of both levels that cuts the tile's power by a third. The sample and
 coefficient edge registers load only after a strobe of the tile, the
 survivors are written in place, a column a step, and clocked in groups of
 five columns, the candidate metrics are packed from 24 to 15 bits for each
 predecessor and decision, and the output register is clocked only around a
-readout (doc/plan.rst, Power). Spare groups are placed with the design at
+readout (specification, Power). Spare groups are placed with the design at
 both levels, 12 in the tile and 13 at the top, each one abutted run with its
 tie cell. The tile keeps release 1.4's outline, pins and pin order, and the
 top its ports, pins, pin order and outline, which both levels' frozen checks
 hold with 0 changes.
 
+From commit bd1caf2 on, the core holds its read snapshot from a core reset
+until it reports itself up, so a read that waits behind a completed write as
+core_rst_n falls ends with the written value or with ERROR, never with a
+word that the core reloaded while the slave copied it (specification,
+Clocks; design review, Findings on the read snapshot). The top was laid out
+again from that RTL, and the tile is unchanged. Release 2.0 has no release
+commit yet, and the fix is in its source.
+
 The record run of release 2.0, `make signoff SIGNOFF_OPTIONS=--record` at
-commit a2952a8 (run S9), gave SIGNOFF PASS for the tile and for the top. The
+commit 2a9e780 (run S10), gave SIGNOFF PASS for the tile and for the top,
+with the locked limits' synthesis ceilings of 39,000 and 21,000 cells. The
 tile draws 9.222 mW against its goal of 10.96 mW and release 1.4's
-13.700 mW (-32.7%), and the lane 168.48 mW against its goal of 197 mW and
-240.05 mW (-29.8%); the top's own cells draw 20.93 mW against at most 21.6.
+13.700 mW (-32.7%), and the lane 168.23 mW against its goal of 197 mW and
+240.05 mW (-29.9%); the top's own cells draw 20.68 mW against at most 21.6.
 Every check of the project's own passed: floorplan (with the tile's 53.7%
 utilization open, as listed), routed top, views, scan shift of 37 chains,
 four-state, flat timing in both modes at both corners, level figures, the
 equivalence proofs of both routed levels, the saturated-counter run, the
-reset-pulse run and the clock gate bench. With bumps at 124.416 um the top
-drops 1.64% on VSS and 1.05% on VDD, inside its 2% share, so release 1.4's
-listed miss of 2.36% is gone with the lower current. The bump step of S9
-failed only on that pending row, which nothing failed under any more; the
-row is removed, and the step run again without it passed both rails. The
-release run, `make release` from a clean clone, is still to be made, so
-release 2.0 is not released yet, and the targets below come from run S9
-(runs/release20.rst).
+reset-pulse run, the clock gate bench and the read race bench. With bumps at
+124.416 um the top drops 1.65% on VSS and 1.05% on VDD, inside its 2% share.
+The release run, `make release` from a clean clone, is still to be made, so
+release 2.0 is not released yet, and the targets below come from run S10
+(run record Read snapshot across core resets; the power changes are in the
+run record Release 2.0 respin).
 
 Release 1.4 is commit e090fa9. It adds REVISION at 0x020, a read-only
 constant of the fabric domain that reads 0x00000104 there, made in metal
@@ -71,34 +78,35 @@ both levels.
 
 ## Targets
 
-Release 2.0's figures, from its record run S9 at commit a2952a8; release
-1.4's are in run R5 (runs/eco_revision.rst).
+Release 2.0's figures, from its record run S10 at commit 2a9e780; release
+1.4's are in run R5 (run record REVISION register in metal).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +52.4 ps, top +163.7 ps worst setup slack | S9 |
-| hold, FF | no negative slack | tile +9.6 ps, top +9.7 ps | S9 |
-| flat timing across the hierarchy | no negative slack | func SS setup +38.9 ps, FF hold +10.0 ps; shift passes at SS and FF | S9 |
-| tile power, sustained workload | at most 10.96 mW (release 2.0's goal) | 9.222 mW (release 1.4: 13.700) | S9 |
-| lane power, sustained workload | at most 197 mW, the top's own cells at most 21.6 mW | 168.48 mW, own cells 20.93 mW (release 1.4: 240.05 and 20.85) | S9 |
-| tile size, synthesized | about 33,000 cells | 30,585 | S9 |
-| top size, own logic, synthesized | about 9,000 cells | 9,152 | S9 |
-| total size, placed, taps and fill left out | about 628,000 cells | 574,738 (16 tiles of 34,623 and 20,770 in the top) and 3,280 spare cells | S9 |
-| spare cells | none specified | tile 192 in 12 groups, top 208 in 13 groups (0.47% and 0.86% of the functional cells' area), within 29.3 of 30 um and 77.5 of 80 um of every cell | S9 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2, release 1.4's pins and pin order | S9 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2, release 1.4's ports and pins | S9 |
-| tile utilization at the floorplan | 58% | 53.7% in release 1.4's outline, missed, listed in signoff/pending | S9 |
-| channels between tiles | at most 12 um | 10.368 um | S9 |
-| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them | S9 |
-| SLVT share | at most 25% a level | 0% at both levels | S9 |
-| static IR drop, tile | 1% | 0.45% | S9 |
-| static IR drop, top, every M9 strap fed | 2% | 0.58% | S9 |
-| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.05%, VSS 1.64% | S9 |
-| static IR drop, both levels | 3% | 1.03% | S9 |
-| sustained throughput | at least 33.21 symbols a cycle | 39.38 | S9 |
-| dropped windows in the sustained run | 0 | 0 | S9 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | S9 |
-| sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS in the record run; release run not yet made | S9 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +52.4 ps, top +187.0 ps worst setup slack | S10 |
+| hold, FF | no negative slack | tile +9.6 ps, top +11.5 ps | S10 |
+| flat timing across the hierarchy | no negative slack | func SS setup +38.9 ps, FF hold +10.0 ps; shift passes at SS and FF | S10 |
+| tile power, sustained workload | at most 10.96 mW (release 2.0's goal) | 9.222 mW (release 1.4: 13.700) | S10 |
+| lane power, sustained workload | at most 197 mW, the top's own cells at most 21.6 mW | 168.23 mW, own cells 20.68 mW (release 1.4: 240.05 and 20.85) | S10 |
+| tile size, synthesized | about 26,000 cells planned, at most 39,000 buffers and ties aside | 30,585 (30,583 buffers and ties aside) | S10 |
+| top size, own logic, synthesized | about 14,000 cells planned, at most 21,000 buffers and ties aside | 9,000 (8,995 buffers and ties aside) | S10 |
+| total size, placed, taps and fill left out | about 628,000 cells | 573,791 (16 tiles of 34,623 and 19,823 in the top) and 3,280 spare cells | S10 |
+| spare cells | none specified | tile 192 in 12 groups, top 208 in 13 groups (0.47% and 0.73% of the functional cells' area), within 29.3 of 30 um and 77.5 of 80 um of every cell | S10 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2, release 1.4's pins and pin order | S10 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2, release 1.4's ports and pins | S10 |
+| tile utilization at the floorplan | 58% | 53.7% in release 1.4's outline, missed, listed in signoff/pending | S10 |
+| channels between tiles | at most 12 um | 10.368 um | S10 |
+| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them | S10 |
+| SLVT share | at most 25% a level | 0% at both levels | S10 |
+| static IR drop, tile | 1% | 0.45% | S10 |
+| static IR drop, top, every M9 strap fed | 2% | 0.58% | S10 |
+| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.05%, VSS 1.65% | S10 |
+| static IR drop, both levels | 3% | 1.03% | S10 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.385 | S10 |
+| dropped windows in the sustained run | 0 | 0 | S10 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | S10 |
+| read waiting behind a write as core_rst_n falls | the written value or ERROR | 4,130 of 4,130 cases (111 failed before the fix, run B1) | S10 |
+| sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS in the record run; release run not yet made | S10 |
 
 ## Closed and open
 
@@ -110,20 +118,38 @@ Closed in the source for release 2.0:
   reset-pulse runs are runs of the source (`make saturation`, `make
   bench-resets`), and the own check of the reset-pulse run no longer remakes
   a change's copy, which had emptied the copy's runs/signoff.csv (run S6).
+- A read that waits behind a completed write as core_rst_n falls ends with
+  the written value or with ERROR: the core holds its read snapshot from the
+  reset until it is up (design review, Y1 and Y2). The read race bench
+  (`make reset-race`, in CI and the own checks) sweeps the fall over the
+  read's handshake at two clock pairs and fails 111 of its 4,130 cases on
+  the RTL before the fix (run B1).
+- The specification gives the allowed clock periods (either clock slower,
+  never faster, fab_clk at most twice core_clk), that fab_clk must not stop
+  while fab_rst_n is high, the fabric reset's minimum of four fab_clk and
+  six core_clk cycles, that a write cut by a fabric reset is applied before
+  fab_rst_n rises or not at all, and the branch error's range of -111 to
+  109; the interface counts a shadow's age to the fab_clk edge that ends
+  the read.
+- The sign-off takes the locked limits' planned sizes, 26,000 cells for the
+  tile and 14,000 for the top's own logic, so the synthesis ceilings are
+  39,000 and 21,000 cells, and the unread-input waiver names only the hwdata
+  bits in no register field (14, 15 and 24 to 31), so a field bit left
+  unread fails the structure check (run S10).
 
-Closed in the record run of release 2.0 (run S9):
+Closed in the record run of release 2.0 (runs S9 and S10):
 
 - The tile draws 9.222 mW, 32.7% less than release 1.4 and inside its goal
-  of 10.96 mW, and the lane 168.48 mW. The changes were reviewed as a plan
+  of 10.96 mW, and the lane 168.23 mW. The changes were reviewed as a plan
   and as RTL (design review, W1 to W12 and X1 to X3), judged at placement by
   an estimate of the project's own (runs W1 and W2), and the power-only
   faults that the locked bench cannot see are caught by the clock gate bench.
 - Spare groups are placed with the design, each one abutted run with its tie
   cell, so the tie nets are short and routed with the design, and the top's
-  groups take 0.86% of its own cell area against 4.35% in release 1.3.
+  groups take 0.73% of its own cell area against 4.35% in release 1.3.
 - REVISION comes from the RTL, in the slave's read decode (design review,
   W12 and V12).
-- With bumps at 124.416 um the top holds its 2% share (VSS 1.64%).
+- With bumps at 124.416 um the top holds its 2% share (VSS 1.65%).
 
 Closed in release 1.4:
 
@@ -194,8 +220,13 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- Release 2.0 has its record run (S9) but not yet its release run, `make
+- Release 2.0 has its record run (S10) but not yet its release run, `make
   release` from a clean clone at the same commit, so it is not released.
+- The read race bench runs the RTL, where every synchronizer resolves the
+  same way, so a cycle gained or lost to metastability is not simulated; the
+  hold rests on the bounds derived in the specification (Clocks). A copy
+  that the slave takes in or just after a fabric reset can hold a word that
+  changed under it, and is never read, which no run can show at the ports.
 - The tile fills 53.7% of its core at the floorplan against the starting
   utilization of 58%, since release 2.0 keeps release 1.4's outline for its
   abstract and has fewer cells; listed in signoff/pending.
@@ -269,11 +300,12 @@ files into build/.
 | `make` | both levels placed |
 | `make gds-tile gds-top` | both levels routed, repaired by the ECO stage and streamed |
 | `make views` | the hand-off views of both levels (the integration notes) |
-| `make signoff` | the whole sign-off of the tile and of the top, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs of both routed levels, the saturated-counter run and the reset-pulse run |
+| `make signoff` | the whole sign-off of the tile and of the top, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs of both routed levels, the saturated-counter run, the reset-pulse run, the clock gate bench and the read race bench |
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to runs/signoff.csv |
 | `make release` | the same with the release bars, against that record |
 | `make saturation`, `make bench-resets` | the saturated-counter run and the reset-pulse run, outside the sign-off bench |
 | `make gating` | the clock gate bench of the tile, beside the locked bench (testbench notes) |
+| `make reset-race` | the read race bench of the top, beside the locked bench (testbench notes) |
 | `make power-estimate-tile` | the tile's power before routing, on the workload's activity from the RTL (`make power-activity`), at placement by default (runs/power_estimate.rst) |
 | `make pictures` | the layout pictures in doc/images |
 | `make signoff ECO=NAME` | a later change, eco/NAME.patch and eco/NAME.tcl, built on the routed top and signed off in its copy (eco/README.rst) |
@@ -290,7 +322,7 @@ The test command, which CI runs on a clean clone:
 It runs the sign-off checks lock, design, bench, coverage and mutants at both
 levels, the tile's flow through placement with its gates, the equivalence
 proof of the placed tile netlist, the early sign-off of both levels, the
-floorplan check, the saturated-counter run, the reset-pulse run and the
-clock gate bench, and closes with a count of passed and failed steps. The
+floorplan check, the saturated-counter run, the reset-pulse run, the
+clock gate bench and the read race bench, and closes with a count of passed and failed steps. The
 top's bench and mutants, half of the time, run beside the other steps, which
 run in turn. On this machine it takes about 11 minutes.
