@@ -319,16 +319,22 @@ are bounded by set_max_delay of 1.25 ns.
 The data stay held across resets too. The core reloads its read snapshot
 only as it raises the read request after the slave has released the last one,
 so the slave sees the request low whenever the word changes. A core reset
-drops the request without an acknowledge, and the slave sees it fall within
-one core_clk cycle plus three fab_clk edges, at most 7 core_clk cycles with
-the slowest fab_clk allowed. The core therefore holds the word from the
-internal reset until it reports itself up, at least 13 core_clk cycles after
-the reset starts, and a copy that the slave takes on the old request holds
-the values from before the reset. A fabric reset drops the acknowledge
-without a release, so the core can reload the word while the slave, in reset
-or just after it, still sees the old request. Such a copy is never read,
-because the shadows are marked valid only by a copy that follows a completed
-handshake.
+drops the request without an acknowledge. The slave sees it fall and
+releases its acknowledge within one core_clk cycle plus three fab_clk edges,
+at most 7 core_clk cycles with the slowest fab_clk allowed, and the core sees
+the release three core_clk cycles later. The core therefore keeps the request
+low, and the word held, from the internal reset until it reports itself up,
+at least 13 core_clk cycles after the reset starts. A copy that the slave
+takes on the old request holds the values from before the reset, and the
+handshake starts again from rest, one four-phase cycle at a time, after a
+reset of any length. A fabric reset drops the acknowledge without a release,
+and the core answers by dropping and raising its request again. With both
+crossings at their bound the new request reaches the slave at most
+5 core_clk cycles after the reset starts, so after a fabric reset of the
+length given under Fabric reset the slave takes its first copy on the new
+request, and it marks the shadows valid only by a copy that follows a
+completed handshake. A shorter fabric reset can leave the handshake out of
+step.
 
 Resets
 ------

@@ -126,9 +126,13 @@ module mlsd_core_registers (
   assign clear_drops = apply & (captured_address == DropsAddress);
   assign clear_late = apply & (captured_address == LateAddress);
 
-  // read snapshot, refreshed over its own handshake
+  // read snapshot, refreshed over its own handshake. A reset drops the request
+  // without an acknowledge, so the request and the word stay as they are until
+  // core up, when the fabric has seen the fall and released its acknowledge.
+  // Raised earlier, the request could meet the acknowledge of the one from
+  // before the reset and leave extra pulses in the handshake.
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n || !core_up) begin
       snapshot_request <= 1'b0;
     end else if (!snapshot_request && !acknowledge_sync) begin
       snapshot_request <= 1'b1;
@@ -137,9 +141,6 @@ module mlsd_core_registers (
     end
   end
 
-  // a reset drops the request without an acknowledge while the fabric may
-  // still see it high, so the word is held until core up rises, when the
-  // fabric has seen the request fall
   always_ff @(posedge clock) begin
     if (core_up && !snapshot_request && !acknowledge_sync) begin
       snapshot <= {late_count, drop_count, beat_count, applied, step_p, step_a, coef_p2, coef_p1, coef_a, adapt_shift, adapt_enable};
