@@ -86,7 +86,7 @@ include tools/equiv.mk
 # the change's copy and run in turn; a step whose status is missing counts as failed.
 .PHONY: ci bench-top bench-tile
 CI_BESIDE = bench-top
-CI_STEPS = bench-tile saturation bench-resets gating reset-race place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_STEPS = bench-tile saturation bench-resets gating reset-race crossing place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 CI_LOGS = $(BUILD)/ci
@@ -377,6 +377,20 @@ reset-race:
 	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/reset_race.log; tail -2 $(SIM_BUILD)/reset_race.log; \
 	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/reset_race.log)" = "BENCH PASS"
 
+# the read snapshot and write handshakes between the core and the fabric, watched through short core
+# resets and fabric resets with every crossing delayed up to its bound; its last line must be BENCH PASS
+CROSSING_FILES = rtl/mlsd_synchronizer.sv rtl/mlsd_reset_synchronizer.sv rtl/mlsd_core_registers.sv \
+                 rtl/mlsd_ahb_slave.sv tb/crossing/crossing_tb.sv
+
+.PHONY: crossing
+crossing:
+	@mkdir -p $(SIM_BUILD)
+	@test -f tb/crossing/crossing_tb.sv || { echo "FAIL crossing: no crossing bench"; exit 1; }
+	@timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) $(CROSSING_FILES) $(SIM_TOP) crossing_tb \
+	  > $(SIM_BUILD)/crossing.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/crossing.log | head -20; tail -2 $(SIM_BUILD)/crossing.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/crossing.log)" = "BENCH PASS"
+
 # the whole sign-off of both levels from a clean build, the top's drop with the supply fed at
 # flip-chip bumps, and the project's own checks; every part runs, and any failure fails the
 # target. A change after the release (ECO=NAME, eco/) is signed off in its patched copy instead.
@@ -384,7 +398,7 @@ reset-race:
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures \
-             equiv-top equiv-final-tile saturation bench-resets gating reset-race
+             equiv-top equiv-final-tile saturation bench-resets gating reset-race crossing
 
 ifeq ($(ECO),)
 signoff: gds-tile gds-top views
