@@ -5,7 +5,7 @@ patience = 4
 # a tile counts with the power of its recorded sign-off run, also where the top is judged
 # without a tile run in the same build
 [power]
-macro_mw.mlsd_tile = 9.2220
+macro_mw.mlsd_tile = 9.2414
 
 # release 2.0 keeps release 1.4's ports, pins, pin order and outline; the start holds that top's
 # die, rows, tracks, pins, taps and the 16 tiles in their places
