@@ -797,7 +797,9 @@ Findings on the read snapshot
 A read that raced the start of a core reset was answered from a snapshot word
 that the core reloaded while the slave copied it. The case was traced in the
 RTL and reproduced by a bench of its own (run B1), which fails on the earlier
-RTL and passes on the current one.
+RTL and passes on the current one. A short core reset could also leave the
+snapshot handshake out of step, which no port shows, and the crossing bench
+watches the copies themselves for it (run B4).
 
 .. list-table::
    :header-rows: 1
@@ -831,10 +833,34 @@ RTL and passes on the current one.
      - read race bench, resets of 0.4 ns to 8 core cycles
    * - Y3
      - A fabric reset drops the acknowledge without a release, so the core
-       can reload its word while the slave, in reset or just after it, still
-       sees the old request and copies it.
+       drops and raises its request again while the slave is in reset or
+       has just left it.
      - none
-     - None needed: the shadows are marked valid only by a copy that
-       follows a completed handshake, so that copy is never read. The
-       specification says so (Clocks).
-     - not simulated, since no port shows the copy
+     - None needed within the specification. The new request reaches the
+       slave at most 5 core cycles after the reset starts, with both
+       crossings at their bound, and a fabric reset lasts at least four
+       fab_clk and six core_clk cycles, so the slave's first copy after it
+       is on the new request (specification, Clocks). The margin is nil at
+       core_clk 1.667 ns against fab_clk 2.5 ns with both crossings at
+       exactly 1.25 ns. A reset of 2 fab_clk cycles, shorter than allowed,
+       leaves the handshake out of step.
+     - crossing bench (``make crossing``): 4,320 fabric resets at eight
+       clock pairs, 3,600 of them four cycles long at 1.5 / 2.5 ns with the
+       crossings at 1.0 to 1.25 ns, in CI and the own checks (run B4)
+   * - Y4
+     - core_clk 1.269 ns, fab_clk 2.501 ns, beats flowing and a read of
+       BEATS every 50 core cycles. core_rst_n is low for 0.362 ns while the
+       read request is high and not yet seen by the slave. The core raises
+       a new request at the release, as its synchronized acknowledge is
+       low, and the slave copies on the old one and then on the new one.
+       Request and acknowledge then carry three pulses round the loop until
+       the next long reset, the copy rate is three times normal, and the
+       core reloads its word within 1.25 ns of copies that the slave marks
+       valid. On silicon such a copy can mix two words or go metastable.
+     - serious
+     - The read request stays low from the internal reset until the core
+       reports itself up, as the word is held (specification, Clocks), so
+       the handshake starts again from rest after a reset of any length.
+     - crossing bench: 1,080 core_rst_n pulses of 0.3 ns to 40 core cycles
+       at eight clock pairs, with the crossings at 0 to 1.25 ns; 2,079
+       checks fail on the earlier RTL (run B4)
