@@ -454,3 +454,27 @@ and fill.
      - tile 30,585 synthesized, 34,815 placed; top 9,000 synthesized, 20,031 placed, spares included
      - tile 4,788.3; top 2,822.5
      - ``read_snapshot.rst``
+   * - B4
+     - mlsd
+     - aef21ae
+     - crossing bench on the RTL before the read request hold: 2,079 checks fail in the core-pulse cases (word 1,904, rate 175), copy rates up to five times normal; all 420 cases pass on a6d88c1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``handshake_restart.rst``
+   * - S11
+     - both
+     - 1b42966
+     - record run with the read request held until core up and the tile's power of 9.2414 mW given to the top, make signoff --record: tile and top SIGNOFF PASS, frozen 0 changes, goals held (tile 9.241 mW, lane 168.11, top's own 20.25); bump drop passed (VSS 1.65%); every own check passing, the crossing bench included, the tile's utilization open as listed
+     - tile +52.4, top +200.1, flat +38.9
+     - 0
+     - tile +9.6, top +12.3 (FF)
+     - 
+     - 0 router violations; drc passed at both levels
+     - tile 30,585 synthesized, 34,815 placed; top 9,030 synthesized, 19,432 placed, spares included
+     - tile 4,788.3; top 2,762.6
+     - ``handshake_restart.rst``

@@ -4,21 +4,21 @@ mlsd,bench_latency_cycles,75
 mlsd,bench_latency_spread_cycles,0
 mlsd,bench_symbols_per_cycle,39.3846
 mlsd,bench_window_symbols,40
-mlsd,cell_area_um2,2822.48
+mlsd,cell_area_um2,2762.6
 mlsd,core_area_um2,134825
 mlsd,die_area_um2,216962
 mlsd,excepted_endpoints,788
 mlsd,exceptions,14
-mlsd,hold_slack_ns,0.011547
+mlsd,hold_slack_ns,0.012273
 mlsd,latency_beyond_window,35
 mlsd,max_delays_ns,1.25
-mlsd,own_power_mw,20.6763
+mlsd,own_power_mw,20.2498
 mlsd,period_ns,1.25
-mlsd,power_mw,168.228
-mlsd,setup_slack_ns,0.186989
-mlsd,synth_cells,9000
+mlsd,power_mw,168.112
+mlsd,setup_slack_ns,0.200143
+mlsd,synth_cells,9030
 mlsd,timed_endpoints,24137
-mlsd,wire_length_um,1.14935e+06
+mlsd,wire_length_um,1.13038e+06
 mlsd_counter_clear,bench_dropped_windows,0
 mlsd_counter_clear,bench_latency_cycles,75
 mlsd_counter_clear,bench_latency_spread_cycles,0
@@ -88,7 +88,7 @@ mlsd_tile,excepted_endpoints,0
 mlsd_tile,exceptions,2
 mlsd_tile,hold_slack_ns,0.009626
 mlsd_tile,period_ns,1.25
-mlsd_tile,power_mw,9.22204
+mlsd_tile,power_mw,9.24137
 mlsd_tile,setup_slack_ns,0.052385
 mlsd_tile,synth_cells,30585
 mlsd_tile,timed_endpoints,24242

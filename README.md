@@ -27,30 +27,34 @@ tie cell. The tile keeps release 1.4's outline, pins and pin order, and the
 top its ports, pins, pin order and outline, which both levels' frozen checks
 hold with 0 changes.
 
-From commit bd1caf2 on, the core holds its read snapshot from a core reset
-until it reports itself up, so a read that waits behind a completed write as
-core_rst_n falls ends with the written value or with ERROR, never with a
-word that the core reloaded while the slave copied it (specification,
-Clocks; design review, Findings on the read snapshot). The top was laid out
-again from that RTL, and the tile is unchanged. Release 2.0 has no release
-commit yet, and the fix is in its source.
+From commit a6d88c1 on, the core keeps its read request low and holds its
+read snapshot word from a core reset until it reports itself up (the word
+alone was held from commit bd1caf2). A read that waits behind a completed
+write as core_rst_n falls ends with the written value or with ERROR, and
+after a reset of any length the snapshot handshake starts again from rest,
+one four-phase cycle at a time, so the slave never marks valid a copy taken
+while the word changes (specification, Clocks; design review, Findings on
+the read snapshot). The top was laid out again from that RTL, with no ECO,
+and the tile is unchanged. Release 2.0 has no release commit yet, and the
+fix is in its source.
 
 The record run of release 2.0, `make signoff SIGNOFF_OPTIONS=--record` at
-commit 2a9e780 (run S10), gave SIGNOFF PASS for the tile and for the top,
+commit 1b42966 (run S11), gave SIGNOFF PASS for the tile and for the top,
 with the locked limits' synthesis ceilings of 39,000 and 21,000 cells. The
-tile draws 9.222 mW against its goal of 10.96 mW and release 1.4's
-13.700 mW (-32.7%), and the lane 168.23 mW against its goal of 197 mW and
-240.05 mW (-29.9%); the top's own cells draw 20.68 mW against at most 21.6.
+tile draws 9.241 mW against its goal of 10.96 mW and release 1.4's
+13.700 mW (-32.5%), and the lane 168.11 mW against its goal of 197 mW and
+240.05 mW (-30.0%); the top's own cells draw 20.25 mW against at most 21.6.
 Every check of the project's own passed: floorplan (with the tile's 53.7%
 utilization open, as listed), routed top, views, scan shift of 37 chains,
 four-state, flat timing in both modes at both corners, level figures, the
 equivalence proofs of both routed levels, the saturated-counter run, the
-reset-pulse run, the clock gate bench and the read race bench. With bumps at
-124.416 um the top drops 1.65% on VSS and 1.05% on VDD, inside its 2% share.
-The release run, `make release` from a clean clone, is still to be made, so
-release 2.0 is not released yet, and the targets below come from run S10
-(run record Read snapshot across core resets; the power changes are in the
-run record Release 2.0 respin).
+reset-pulse run, the clock gate bench, the read race bench and the crossing
+bench. With bumps at 124.416 um the top drops 1.65% on VSS and 1.05% on VDD,
+inside its 2% share. The release run, `make release` from a clean clone, is
+still to be made, so release 2.0 is not released yet, and the targets below
+come from run S11 (run record Snapshot handshake after short resets; the
+first snapshot fix is in the run record Read snapshot across core resets,
+and the power changes in the run record Release 2.0 respin).
 
 Release 1.4 is commit e090fa9. It adds REVISION at 0x020, a read-only
 constant of the fabric domain that reads 0x00000104 there, made in metal
@@ -78,35 +82,36 @@ both levels.
 
 ## Targets
 
-Release 2.0's figures, from its record run S10 at commit 2a9e780; release
+Release 2.0's figures, from its record run S11 at commit 1b42966; release
 1.4's are in run R5 (run record REVISION register in metal).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +52.4 ps, top +187.0 ps worst setup slack | S10 |
-| hold, FF | no negative slack | tile +9.6 ps, top +11.5 ps | S10 |
-| flat timing across the hierarchy | no negative slack | func SS setup +38.9 ps, FF hold +10.0 ps; shift passes at SS and FF | S10 |
-| tile power, sustained workload | at most 10.96 mW (release 2.0's goal) | 9.222 mW (release 1.4: 13.700) | S10 |
-| lane power, sustained workload | at most 197 mW, the top's own cells at most 21.6 mW | 168.23 mW, own cells 20.68 mW (release 1.4: 240.05 and 20.85) | S10 |
-| tile size, synthesized | about 26,000 cells planned, at most 39,000 buffers and ties aside | 30,585 (30,583 buffers and ties aside) | S10 |
-| top size, own logic, synthesized | about 14,000 cells planned, at most 21,000 buffers and ties aside | 9,000 (8,995 buffers and ties aside) | S10 |
-| total size, placed, taps and fill left out | about 628,000 cells | 573,791 (16 tiles of 34,623 and 19,823 in the top) and 3,280 spare cells | S10 |
-| spare cells | none specified | tile 192 in 12 groups, top 208 in 13 groups (0.47% and 0.73% of the functional cells' area), within 29.3 of 30 um and 77.5 of 80 um of every cell | S10 |
-| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2, release 1.4's pins and pin order | S10 |
-| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2, release 1.4's ports and pins | S10 |
-| tile utilization at the floorplan | 58% | 53.7% in release 1.4's outline, missed, listed in signoff/pending | S10 |
-| channels between tiles | at most 12 um | 10.368 um | S10 |
-| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them | S10 |
-| SLVT share | at most 25% a level | 0% at both levels | S10 |
-| static IR drop, tile | 1% | 0.45% | S10 |
-| static IR drop, top, every M9 strap fed | 2% | 0.58% | S10 |
-| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.05%, VSS 1.65% | S10 |
-| static IR drop, both levels | 3% | 1.03% | S10 |
-| sustained throughput | at least 33.21 symbols a cycle | 39.385 | S10 |
-| dropped windows in the sustained run | 0 | 0 | S10 |
-| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | S10 |
-| read waiting behind a write as core_rst_n falls | the written value or ERROR | 4,130 of 4,130 cases (111 failed before the fix, run B1) | S10 |
-| sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS in the record run; release run not yet made | S10 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns | tile +52.4 ps, top +200.1 ps worst setup slack | S11 |
+| hold, FF | no negative slack | tile +9.6 ps, top +12.3 ps | S11 |
+| flat timing across the hierarchy | no negative slack | func SS setup +38.9 ps, FF hold +10.0 ps; shift passes at SS and FF | S11 |
+| tile power, sustained workload | at most 10.96 mW (release 2.0's goal) | 9.241 mW (release 1.4: 13.700) | S11 |
+| lane power, sustained workload | at most 197 mW, the top's own cells at most 21.6 mW | 168.11 mW, own cells 20.25 mW (release 1.4: 240.05 and 20.85) | S11 |
+| tile size, synthesized | about 26,000 cells planned, at most 39,000 buffers and ties aside | 30,585 (30,583 buffers and ties aside) | S11 |
+| top size, own logic, synthesized | about 14,000 cells planned, at most 21,000 buffers and ties aside | 9,030 (9,025 buffers and ties aside) | S11 |
+| total size, placed, taps and fill left out | about 628,000 cells | 573,192 (16 tiles of 34,623 and 19,224 in the top) and 3,280 spare cells | S11 |
+| spare cells | none specified | tile 192 in 12 groups, top 208 in 13 groups (0.47% and 0.86% of the functional cells' area), within 29.3 of 30 um and 77.5 of 80 um of every cell | S11 |
+| tile outline | 72.576 x 114.48 um, 8,309 um2 | 72.576 x 114.48 um, 8,308.5 um2, release 1.4's pins and pin order | S11 |
+| top outline | 663.552 x 326.97 um, 216,962 um2 | 663.552 x 326.97 um, 216,961.6 um2, release 1.4's ports and pins | S11 |
+| tile utilization at the floorplan | 58% | 53.7% in release 1.4's outline, missed, listed in signoff/pending | S11 |
+| channels between tiles | at most 12 um | 10.368 um | S11 |
+| free M6 tracks over each tile | a third | 33.9% in 4 bands, no wire of either level in them | S11 |
+| SLVT share | at most 25% a level | 0% at both levels | S11 |
+| static IR drop, tile | 1% | 0.45% | S11 |
+| static IR drop, top, every M9 strap fed | 2% | 0.58% | S11 |
+| static IR drop, top, bumps at 124.416 um | 2% | VDD 1.05%, VSS 1.65% | S11 |
+| static IR drop, both levels | 3% | 1.03% | S11 |
+| sustained throughput | at least 33.21 symbols a cycle | 39.385 | S11 |
+| dropped windows in the sustained run | 0 | 0 | S11 |
+| latency, input to output register | at most D + 36 = 76 cycles, constant | 75 on every beat, spread 0 | S11 |
+| read waiting behind a write as core_rst_n falls | the written value or ERROR | 4,130 of 4,130 cases (111 failed before the fix, run B1) | S11 |
+| read snapshot handshake after core and fabric resets | no valid copy within 1.25 ns of a reload, the normal copy rate after every reset | 420 of 420 cases, 1,080 core pulses and 4,320 fabric resets, word at least 5.259 ns before a valid copy, at most 1.01 times the normal rate (2,079 checks failed before the fix, run B4) | S11 |
+| sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS in the record run; release run not yet made | S11 |
 
 ## Closed and open
 
@@ -124,6 +129,14 @@ Closed in the source for release 2.0:
   (`make reset-race`, in CI and the own checks) sweeps the fall over the
   read's handshake at two clock pairs and fails 111 of its 4,130 cases on
   the RTL before the fix (run B1).
+- A core_rst_n pulse of up to a few core cycles no longer leaves the read
+  snapshot handshake running at three times its rate, with the word reloaded
+  under copies that the slave marks valid: the read request stays low until
+  the core is up (design review, Y4). The crossing bench (`make crossing`,
+  in CI and the own checks) delays every crossing by up to 1.25 ns, applies
+  1,080 core pulses and 4,320 fabric resets at eight clock pairs, checks
+  every valid copy against the word's last change and the copy rate after
+  every reset, and fails 2,079 checks on the RTL before the fix (run B4).
 - The specification gives the allowed clock periods (either clock slower,
   never faster, fab_clk at most twice core_clk), that fab_clk must not stop
   while fab_rst_n is high, the fabric reset's minimum of four fab_clk and
@@ -137,16 +150,16 @@ Closed in the source for release 2.0:
   bits in no register field (14, 15 and 24 to 31), so a field bit left
   unread fails the structure check (run S10).
 
-Closed in the record run of release 2.0 (runs S9 and S10):
+Closed in the record runs of release 2.0 (runs S9 to S11):
 
-- The tile draws 9.222 mW, 32.7% less than release 1.4 and inside its goal
-  of 10.96 mW, and the lane 168.23 mW. The changes were reviewed as a plan
+- The tile draws 9.241 mW, 32.5% less than release 1.4 and inside its goal
+  of 10.96 mW, and the lane 168.11 mW (run S11). The changes were reviewed as a plan
   and as RTL (design review, W1 to W12 and X1 to X3), judged at placement by
   an estimate of the project's own (runs W1 and W2), and the power-only
   faults that the locked bench cannot see are caught by the clock gate bench.
 - Spare groups are placed with the design, each one abutted run with its tie
   cell, so the tie nets are short and routed with the design, and the top's
-  groups take 0.73% of its own cell area against 4.35% in release 1.3.
+  groups take 0.86% of its own cell area in run S11 against 4.35% in release 1.3.
 - REVISION comes from the RTL, in the slave's read decode (design review,
   W12 and V12).
 - With bumps at 124.416 um the top holds its 2% share (VSS 1.65%).
@@ -220,13 +233,15 @@ Closed in release 1.0 (design review, findings L1 to L5):
 
 Open:
 
-- Release 2.0 has its record run (S10) but not yet its release run, `make
+- Release 2.0 has its record run (S11) but not yet its release run, `make
   release` from a clean clone at the same commit, so it is not released.
-- The read race bench runs the RTL, where every synchronizer resolves the
-  same way, so a cycle gained or lost to metastability is not simulated; the
-  hold rests on the bounds derived in the specification (Clocks). A copy
-  that the slave takes in or just after a fabric reset can hold a word that
-  changed under it, and is never read, which no run can show at the ports.
+- The read race and crossing benches run the RTL, where every synchronizer
+  resolves the same way, so a cycle gained or lost to metastability is not
+  simulated, and the crossing bench gives every bit of a bus one delay. The
+  holds rest on the bounds derived in the specification (Clocks). The
+  fabric reset's minimum length has no margin against the crossing bounds at
+  core_clk 1.667 ns and fab_clk 2.5 ns with both crossings at exactly
+  1.25 ns (design review, Y3).
 - The tile fills 53.7% of its core at the floorplan against the starting
   utilization of 58%, since release 2.0 keeps release 1.4's outline for its
   abstract and has fewer cells; listed in signoff/pending.
@@ -300,12 +315,13 @@ files into build/.
 | `make` | both levels placed |
 | `make gds-tile gds-top` | both levels routed, repaired by the ECO stage and streamed |
 | `make views` | the hand-off views of both levels (the integration notes) |
-| `make signoff` | the whole sign-off of the tile and of the top, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs of both routed levels, the saturated-counter run, the reset-pulse run, the clock gate bench and the read race bench |
+| `make signoff` | the whole sign-off of the tile and of the top, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs of both routed levels, the saturated-counter run, the reset-pulse run, the clock gate bench, the read race bench and the crossing bench |
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to runs/signoff.csv |
 | `make release` | the same with the release bars, against that record |
 | `make saturation`, `make bench-resets` | the saturated-counter run and the reset-pulse run, outside the sign-off bench |
 | `make gating` | the clock gate bench of the tile, beside the locked bench (testbench notes) |
 | `make reset-race` | the read race bench of the top, beside the locked bench (testbench notes) |
+| `make crossing` | the crossing bench of the register path through core and fabric resets (testbench notes) |
 | `make power-estimate-tile` | the tile's power before routing, on the workload's activity from the RTL (`make power-activity`), at placement by default (runs/power_estimate.rst) |
 | `make pictures` | the layout pictures in doc/images |
 | `make signoff ECO=NAME` | a later change, eco/NAME.patch and eco/NAME.tcl, built on the routed top and signed off in its copy (eco/README.rst) |
@@ -323,6 +339,6 @@ It runs the sign-off checks lock, design, bench, coverage and mutants at both
 levels, the tile's flow through placement with its gates, the equivalence
 proof of the placed tile netlist, the early sign-off of both levels, the
 floorplan check, the saturated-counter run, the reset-pulse run, the
-clock gate bench and the read race bench, and closes with a count of passed and failed steps. The
+clock gate bench, the read race bench and the crossing bench, and closes with a count of passed and failed steps. The
 top's bench and mutants, half of the time, run beside the other steps, which
 run in turn. On this machine it takes about 11 minutes.
