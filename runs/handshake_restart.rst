@@ -141,9 +141,9 @@ survivors are the seven of run S10 (3, 4, 8, 91, 92, 101 and 103, listed in
 the testbench notes, Mutants), and its three planted faults were caught.
 Every own check passed: floorplan (the tile's 53.7% utilization open as
 listed), routed top, views with both planted view faults refused, scan shift
-of 37 chains, four-state (14), flat timing (4), level figures (7), eqcheck
-EQUIVALENT for the routed top against the changed RTL and for the routed
-tile, the saturated-counter run, the reset-pulse run, the clock gate bench,
+of 37 chains, four-state (14), flat timing (4), level figures (7), the
+equivalence proofs of the routed top against the changed RTL and of the
+routed tile, the saturated-counter run, the reset-pulse run, the clock gate bench,
 the read race bench (4,130 cases) and the crossing bench (420 cases).
 
 What failed or went unchecked
