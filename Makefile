@@ -86,7 +86,7 @@ include tools/equiv.mk
 # the change's copy and run in turn; a step whose status is missing counts as failed.
 .PHONY: ci bench-top bench-tile
 CI_BESIDE = bench-top
-CI_STEPS = bench-tile saturation bench-resets gating reset-race crossing place-tile equiv-tile early-tile place-top early-top check-floorplan
+CI_STEPS = bench-tile saturation bench-resets gating reset-race crossing readout place-tile equiv-tile early-tile place-top early-top check-floorplan
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 14
 CI_LOGS = $(BUILD)/ci
@@ -391,6 +391,24 @@ crossing:
 	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/crossing.log | head -20; tail -2 $(SIM_BUILD)/crossing.log; \
 	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/crossing.log)" = "BENCH PASS"
 
+# the readout's choice among the four states at the ports of mlsd, on a stream whose windows end
+# with every ordered pair of best and second state on different survivors; the committed stream
+# must equal its generator's output, and the run's last line must be BENCH PASS
+READOUT_BEATS = tb/readout/readout_beats.svh
+
+.PHONY: readout
+readout:
+	@mkdir -p $(SIM_BUILD)
+	@test -f tb/readout/readout_tb.sv || { echo "FAIL readout: no readout bench"; exit 1; }
+	@python3 tb/readout/readout_beats.py --out $(SIM_BUILD)/readout_beats.svh > $(SIM_BUILD)/readout_beats.log 2>&1 \
+	  || { cat $(SIM_BUILD)/readout_beats.log; echo "FAIL readout: the beat generator failed"; exit 1; }
+	@cmp -s $(SIM_BUILD)/readout_beats.svh $(READOUT_BEATS) \
+	  || { echo "FAIL readout: $(READOUT_BEATS) differs from its generator's output"; exit 1; }
+	@timeout $(SIM_TIMEOUT) $(SIM_RUN) $(SIM_OPTIONS) +incdir+tb/readout -f tb/files.f tb/readout/readout_tb.sv \
+	  $(SIM_TOP) readout_tb > $(SIM_BUILD)/readout.log 2>&1; \
+	  status=$$?; grep -E '^FAIL ' $(SIM_BUILD)/readout.log | head -20; tail -2 $(SIM_BUILD)/readout.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(SIM_BUILD)/readout.log)" = "BENCH PASS"
+
 # the whole sign-off of both levels from a clean build, the top's drop with the supply fed at
 # flip-chip bumps, and the project's own checks; every part runs, and any failure fails the
 # target. A change after the release (ECO=NAME, eco/) is signed off in its patched copy instead.
@@ -398,7 +416,7 @@ crossing:
 SIGNOFF_CORES ?= 12
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS = check-floorplan check-routed check-views check-views-fault scan-sim xcheck flat-timing level-figures \
-             equiv-top equiv-final-tile saturation bench-resets gating reset-race crossing
+             equiv-top equiv-final-tile saturation bench-resets gating reset-race crossing readout
 
 ifeq ($(ECO),)
 signoff: gds-tile gds-top views

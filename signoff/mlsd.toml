@@ -46,6 +46,13 @@ says = "FAIL reset_pulses write CTRL"
 patch = "tests/faults/revision_decode.patch"
 fails = "bench"
 
+# the readout's state 3 taken as best without its compare against state 0, caught by the readout
+# bench outside the sign-off bench
+[[fault]]
+patch = "tests/faults/readout_best3.patch"
+command = "make readout"
+says = "FAIL readout: output cycle"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/mlsd.func.sdc"]
