@@ -137,6 +137,14 @@ Closed in the source for release 2.0:
   1,080 core pulses and 4,320 fabric resets at eight clock pairs, checks
   every valid copy against the word's last change and the copy rate after
   every reset, and fails 2,079 checks on the RTL before the fix (run B4).
+- A readout that took state 3 as best without its compare against state 0
+  passed every run of the locked bench. The readout bench (`make readout`,
+  in CI and the own checks) drives a stream whose windows end, for every
+  ordered pair of states, at least three times with the first best and the
+  second next on survivors that differ in a decided symbol, and compares
+  every output cycle with the reference model. It fails on that fault, which
+  the top's sign-off plants, and on each of the twelve faults that drop one
+  compare from one state's best flag (run B5). The RTL is unchanged.
 - The specification gives the allowed clock periods (either clock slower,
   never faster, fab_clk at most twice core_clk), that fab_clk must not stop
   while fab_rst_n is high, the fabric reset's minimum of four fab_clk and
@@ -315,13 +323,14 @@ files into build/.
 | `make` | both levels placed |
 | `make gds-tile gds-top` | both levels routed, repaired by the ECO stage and streamed |
 | `make views` | the hand-off views of both levels (the integration notes) |
-| `make signoff` | the whole sign-off of the tile and of the top, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs of both routed levels, the saturated-counter run, the reset-pulse run, the clock gate bench, the read race bench and the crossing bench |
+| `make signoff` | the whole sign-off of the tile and of the top, the top's drop with bumps at 124.416 um, then the project's own checks: floorplan, routed top, views, scan shift, four-state, flat timing, level figures, the equivalence proofs of both routed levels, the saturated-counter run, the reset-pulse run, the clock gate bench, the read race bench, the crossing bench and the readout bench |
 | `make signoff SIGNOFF_OPTIONS=--record` | the same, writing the figures to runs/signoff.csv |
 | `make release` | the same with the release bars, against that record |
 | `make saturation`, `make bench-resets` | the saturated-counter run and the reset-pulse run, outside the sign-off bench |
 | `make gating` | the clock gate bench of the tile, beside the locked bench (testbench notes) |
 | `make reset-race` | the read race bench of the top, beside the locked bench (testbench notes) |
 | `make crossing` | the crossing bench of the register path through core and fabric resets (testbench notes) |
+| `make readout` | the readout bench of the top, every ordered pair of best and second state on different survivors (testbench notes) |
 | `make power-estimate-tile` | the tile's power before routing, on the workload's activity from the RTL (`make power-activity`), at placement by default (runs/power_estimate.rst) |
 | `make pictures` | the layout pictures in doc/images |
 | `make signoff ECO=NAME` | a later change, eco/NAME.patch and eco/NAME.tcl, built on the routed top and signed off in its copy (eco/README.rst) |
@@ -339,6 +348,7 @@ It runs the sign-off checks lock, design, bench, coverage and mutants at both
 levels, the tile's flow through placement with its gates, the equivalence
 proof of the placed tile netlist, the early sign-off of both levels, the
 floorplan check, the saturated-counter run, the reset-pulse run, the
-clock gate bench, the read race bench and the crossing bench, and closes with a count of passed and failed steps. The
+clock gate bench, the read race bench, the crossing bench and the readout
+bench, and closes with a count of passed and failed steps. The
 top's bench and mutants, half of the time, run beside the other steps, which
 run in turn. On this machine it takes about 11 minutes.
