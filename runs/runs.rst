@@ -478,3 +478,27 @@ and fill.
      - tile 30,585 synthesized, 34,815 placed; top 9,030 synthesized, 19,432 placed, spares included
      - tile 4,788.3; top 2,762.6
      - ``handshake_restart.rst``
+   * - B5
+     - mlsd
+     - 77a74fc
+     - readout bench: its stream reaches every ordered pair of best and second state at least three times on differing survivors; passes on the RTL, fails on the reported readout fault (6 output cycles) and on each of the twelve faults that drop one compare from a best flag; the locked bench passes with the reported fault; the top's faults check alone 4 of 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``readout_pairs.rst``
+   * - S12
+     - both
+     - 1206be3
+     - record run with the readout bench in the own checks and the readout fault in the top's faults, make signoff --record: tile and top SIGNOFF PASS, faults 4 of 4, frozen 0 changes, goals held (tile 9.241 mW, lane 168.11, top's own 20.25); bump drop passed (VSS 1.65%); every own check passing, the readout bench included, the tile's utilization open as listed; figures as S11
+     - tile +52.4, top +200.1, flat +38.9
+     - 0
+     - tile +9.6, top +12.3 (FF)
+     - 
+     - 0 router violations; drc passed at both levels
+     - tile 30,585 synthesized; top 9,030 synthesized (placed counts not read in this run)
+     - tile 4,788.3; top 2,762.6
+     - ``readout_pairs.rst``
