@@ -39,7 +39,7 @@ and the tile is unchanged. Release 2.0 has no release commit yet, and the
 fix is in its source.
 
 The record run of release 2.0, `make signoff SIGNOFF_OPTIONS=--record` at
-commit 1b42966 (run S11), gave SIGNOFF PASS for the tile and for the top,
+commit 1206be3 (run S12, with the figures of run S11 at 1b42966), gave SIGNOFF PASS for the tile and for the top,
 with the locked limits' synthesis ceilings of 39,000 and 21,000 cells. The
 tile draws 9.241 mW against its goal of 10.96 mW and release 1.4's
 13.700 mW (-32.5%), and the lane 168.11 mW against its goal of 197 mW and
@@ -48,11 +48,12 @@ Every check of the project's own passed: floorplan (with the tile's 53.7%
 utilization open, as listed), routed top, views, scan shift of 37 chains,
 four-state, flat timing in both modes at both corners, level figures, the
 equivalence proofs of both routed levels, the saturated-counter run, the
-reset-pulse run, the clock gate bench, the read race bench and the crossing
-bench. With bumps at 124.416 um the top drops 1.65% on VSS and 1.05% on VDD,
+reset-pulse run, the clock gate bench, the read race bench, the crossing
+bench and the readout bench. With bumps at 124.416 um the top drops 1.65% on VSS and 1.05% on VDD,
 inside its 2% share. The release run, `make release` from a clean clone, is
-still to be made, so release 2.0 is not released yet, and the targets below
-come from run S11 (run record Snapshot handshake after short resets; the
+still to be made, so release 2.0 is not released yet. The targets below
+come from run S11, whose sign-off figures run S12 repeated (run records
+Snapshot handshake after short resets and Readout pairs; the
 first snapshot fix is in the run record Read snapshot across core resets,
 and the power changes in the run record Release 2.0 respin).
 
@@ -82,7 +83,8 @@ both levels.
 
 ## Targets
 
-Release 2.0's figures, from its record run S11 at commit 1b42966; release
+Release 2.0's figures, from its record run S11 at commit 1b42966, whose
+sign-off figures run S12 at 1206be3 repeated (runs/signoff.csv unchanged); release
 1.4's are in run R5 (run record REVISION register in metal).
 
 | target | specification | measured | run |
@@ -250,6 +252,12 @@ Open:
   fabric reset's minimum length has no margin against the crossing bounds at
   core_clk 1.667 ns and fab_clk 2.5 ns with both crossings at exactly
   1.25 ns (design review, Y3).
+- The readout bench takes its pairs of best and second state from its
+  generator's own detection and does not read the engines' path metrics, so
+  a pair that the stream stops reaching shows only in a fault run. Only the
+  twelve faults that drop one compare from a readout best flag were run
+  against it (run B5); the ACS's select flags, built the same way for each
+  next state, were not swept in the same way.
 - The tile fills 53.7% of its core at the floorplan against the starting
   utilization of 58%, since release 2.0 keeps release 1.4's outline for its
   abstract and has fewer cells; listed in signoff/pending.
