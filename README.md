@@ -359,4 +359,5 @@ floorplan check, the saturated-counter run, the reset-pulse run, the
 clock gate bench, the read race bench, the crossing bench and the readout
 bench, and closes with a count of passed and failed steps. The
 top's bench and mutants, half of the time, run beside the other steps, which
-run in turn. On this machine it takes about 11 minutes.
+run in turn. On this machine it takes 11 to 13 minutes (13 minutes 11 s
+at commit 5f7755f).
